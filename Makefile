@@ -45,7 +45,7 @@ COMMON = flow/common.tcl $(BUILD)/settings.tcl flow/megrim_tag_flow.sdc \
 	constraints/megrim_tag_func.sdc
 
 .PHONY: all synth floorplan pdn scan global_place scan_stitch repair detail_place \
-	cts global_route detail_route eco finish gds views final_picture \
+	cts global_route detail_route eco recover finish gds views final_picture \
 	timing congestion picture check_floorplan clean_flow FORCE
 
 all: timing congestion picture check_floorplan
@@ -69,8 +69,9 @@ $(BUILD)/detail_place.sum: flow/detail_place.tcl $(COMMON) $(BUILD)/repair.odb
 $(BUILD)/cts.sum: flow/cts.tcl $(COMMON) $(BUILD)/placed.odb
 $(BUILD)/global_route.sum: flow/global_route.tcl $(COMMON) $(BUILD)/cts.odb
 $(BUILD)/detail_route.sum: flow/detail_route.tcl $(COMMON) $(BUILD)/grouted.odb
-$(BUILD)/eco.sum: flow/eco_find.tcl flow/eco.tcl $(COMMON) $(BUILD)/routed.odb
-$(BUILD)/finish.sum: flow/finish.tcl $(COMMON) $(BUILD)/eco.odb
+$(BUILD)/eco.sum: flow/eco_find.tcl flow/apply_swaps.tcl $(COMMON) $(BUILD)/routed.odb
+$(BUILD)/recover.sum: flow/recover_find.tcl flow/apply_swaps.tcl $(COMMON) $(BUILD)/eco.odb
+$(BUILD)/finish.sum: flow/finish.tcl $(COMMON) $(BUILD)/recovered.odb
 $(BUILD)/gds.sum: flow/stream_gds.py $(BUILD)/settings.tcl $(BUILD)/final.odb
 $(BUILD)/extract_ss.sum $(BUILD)/extract_ff.sum: flow/extract.tcl $(COMMON) $(BUILD)/final.odb
 $(BUILD)/views_ss.sum $(BUILD)/views_ff.sum: flow/views.tcl $(COMMON) $(BUILD)/final.odb
@@ -123,6 +124,7 @@ cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/grouted.odb
 detail_route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
+recover: $(BUILD)/recovered.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/megrim_tag_ss.lib $(BUILD)/views/megrim_tag_ff.lib
@@ -161,7 +163,15 @@ $(BUILD)/routed.odb: $(BUILD)/detail_route.sum
 # The last slew misses are mended on the routed database by same-size swaps.
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	$(OPENROAD) flow/eco_find.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	SWAP_LIST=eco_swaps.txt SWAP_FROM=routed.odb SWAP_TO=eco.odb \
+	  $(OPENROAD) flow/apply_swaps.tcl 2>&1 | tee -a $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+
+# Vt recovery on the closed database: cells step up from SLVT and LVT by
+# slack, with same-size swaps only.
+$(BUILD)/recovered.odb: $(BUILD)/recover.sum
+	$(OPENROAD) flow/recover_find.tcl 2>&1 | tee $(BUILD)/recover.log; test $${PIPESTATUS[0]} -eq 0
+	SWAP_LIST=recover_swaps.txt SWAP_FROM=eco.odb SWAP_TO=recovered.odb \
+	  $(OPENROAD) flow/apply_swaps.tcl 2>&1 | tee -a $(BUILD)/recover.log; test $${PIPESTATUS[0]} -eq 0
 
 # The DEF, netlist and hand-off SDC come with the final database.
 $(BUILD)/final.odb: $(BUILD)/finish.sum

@@ -28,16 +28,26 @@ scan-shift:
 	  --out $(OWN_BUILD)/scan_shift --platform $(PLATFORM_DIR)
 
 # VT MIX AND LEAKAGE
-VT_ODB ?= $(FLOW_OUT)/final.odb
+# The closed database before recovery and the final one after it, both at TT
+# and read the same way.
+VT_BEFORE ?= $(FLOW_OUT)/eco.odb
+VT_ODB    ?= $(FLOW_OUT)/final.odb
 
 vt-report:
 	@mkdir -p $(OWN_BUILD)
-	@VT_ODB=$(VT_ODB) VT_REPORT=$(OWN_BUILD)/vt_report.txt PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) scripts/vt_report.tcl > $(OWN_BUILD)/vt_report.log 2>&1; status=$$?; \
-	  grep -v 'STA-1212' $(OWN_BUILD)/vt_report.log | tail -n 12; \
-	  if [ $$status -ne 0 ] && ! grep -q '^FAIL vt-report' $(OWN_BUILD)/vt_report.log; then \
-	    echo "FAIL vt-report: openroad stopped with $$status, see $(OWN_BUILD)/vt_report.log"; fi; \
-	  exit $$status
+	@for stage in before after; do \
+	  if [ $$stage = before ]; then odb=$(VT_BEFORE); mix=0; else odb=$(VT_ODB); mix=1; fi; \
+	  VT_ODB=$$odb VT_CHECK_MIX=$$mix VT_REPORT=$(OWN_BUILD)/vt_$$stage.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPENROAD) scripts/vt_report.tcl > $(OWN_BUILD)/vt_$$stage.log 2>&1; status=$$?; \
+	  echo "== $$stage recovery"; \
+	  grep -v 'STA-1212' $(OWN_BUILD)/vt_$$stage.log | tail -n 8; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -q '^FAIL vt-report' $(OWN_BUILD)/vt_$$stage.log || \
+	      echo "FAIL vt-report: openroad stopped with $$status, see $(OWN_BUILD)/vt_$$stage.log"; \
+	    exit $$status; \
+	  fi; \
+	done
+	@cat $(OWN_BUILD)/vt_before.txt $(OWN_BUILD)/vt_after.txt > $(OWN_BUILD)/vt_report.txt
 
 # UTILIZATION
 UTIL_ODBS ?= $(FLOW_OUT)/floorplan.odb $(FLOW_OUT)/final.odb

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-load_stage eco.odb
+load_stage recovered.odb
 
 set block [ord::get_db_block]
 

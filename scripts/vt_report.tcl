@@ -3,6 +3,8 @@ set report $::env(VT_REPORT)
 set platform $::env(PLATFORM_DIR)
 set slvt_max 35.0
 set rvt_min 30.0
+# The database before recovery is reported only, not held to the mix.
+set check_mix [expr {![info exists ::env(VT_CHECK_MIX)] || $::env(VT_CHECK_MIX)}]
 
 if {![file exists $odb]} {
     error "database $odb not found"
@@ -105,10 +107,10 @@ if {[llength $unbound]} {
 }
 
 set problems {}
-if {[dict get $share SL] > $slvt_max} {
+if {$check_mix && [dict get $share SL] > $slvt_max} {
     lappend problems [format "SLVT %.1f%% above %.0f%%" [dict get $share SL] $slvt_max]
 }
-if {[dict get $share R] < $rvt_min} {
+if {$check_mix && [dict get $share R] < $rvt_min} {
     lappend problems [format "RVT %.1f%% below %.0f%%" [dict get $share R] $rvt_min]
 }
 if {[dict size $other]} {

@@ -1,0 +1,26 @@
+source [file dirname [info script]]/common.tcl
+set swaps $build/reports/$::env(SWAP_LIST)
+read_db $build/$::env(SWAP_FROM)
+
+# SWAPS
+# Each line of the list names a cell, its master and the same-size master that
+# replaces it. The routing is not touched.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set count 0
+foreach line [split [string trim [exec cat $swaps]] \n] {
+    lassign $line name old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+        error "$name is not a $old in $::env(SWAP_FROM)"
+    }
+    set master [$db findMaster $new]
+    if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+        error "$new is no same-size replacement for $name"
+    }
+    $inst swapMaster $master
+    incr count
+}
+puts "$count cells swapped from $swaps"
+
+save_stage $::env(SWAP_TO)
