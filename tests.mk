@@ -59,5 +59,7 @@ signoff: gds views final_picture check_floorplan
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
 
-# Keep the SPEF files that the Liberty views are made from.
-.SECONDARY:
+# Keep the SPEF files that the Liberty views are made from. Only these are
+# named, since an empty .SECONDARY makes every target secondary, and make then
+# rebuilt the synthesized netlist behind unchanged hashes.
+.SECONDARY: build/flow/views/megrim_tag_ss.spef build/flow/views/megrim_tag_ff.spef
