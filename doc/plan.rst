@@ -282,6 +282,17 @@ We close first with a free choice of Vt, then recover to at most 35% SLVT and
 at least 30% RVT of cells by slack-driven swaps on the routed database. Leakage
 at TT before and after recovery is reported from the same workload.
 
+- Recovery runs on extracted parasitics with SS and FF loaded. A cell steps
+  from SLVT to LVT or from LVT to RVT, one step a round, to the master of the
+  same name and width, so no cell moves and no wire changes.
+- Clock buffers, clock gates and every other cell that a clock net reaches
+  keep their Vt, so latency and skew stay as the tree left them.
+- The closed database's worst setup and hold slacks are the floors. A round
+  steps the cells whose slack clears the floor by its margin (300 ps down to
+  6 ps), then takes back every step that sits on a net of a path below a
+  floor or on a net that breaks a slew or capacitance limit. A cell taken back
+  keeps its Vt in later rounds.
+
 Floorplan
 ---------
 

@@ -8,8 +8,12 @@ read_db $build/$::env(SWAP_FROM)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set count 0
+# The names keep the backslashes that the database gives to brackets, so the
+# lines are split on blanks and not read as Tcl lists.
 foreach line [split [string trim [exec cat $swaps]] \n] {
-    lassign $line name old new
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> name old new]} {
+        error "unreadable line in $swaps: $line"
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
         error "$name is not a $old in $::env(SWAP_FROM)"

@@ -186,7 +186,7 @@ foreach margin {300 200 120 80 50 30 20 12 6} {
         }
         if {[sta::worst_slack -min] < $hold_floor} {
             foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 100000] {
-                set name [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+                set name [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] getName]
                 if {[dict exists $round $name]} {
                     lappend back $name
                 }
@@ -197,7 +197,7 @@ foreach margin {300 200 120 80 50 30 20 12 6} {
         set electrical [electrical_violators]
         foreach pin_name $electrical {
             foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]]] {
-                set name [get_full_name [get_cells -of_objects $pin]]
+                set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
                 if {[dict exists $round $name]} {
                     lappend back $name
                 }
