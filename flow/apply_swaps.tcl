@@ -4,14 +4,14 @@ read_db $build/$::env(SWAP_FROM)
 
 # SWAPS
 # Each line of the list names a cell, its master and the same-size master that
-# replaces it. The routing is not touched.
+# replaces it, and may give a reason after them. The routing is not touched.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set count 0
 # The names keep the backslashes that the database gives to brackets, so the
 # lines are split on blanks and not read as Tcl lists.
 foreach line [split [string trim [exec cat $swaps]] \n] {
-    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> name old new]} {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)(\s|$)} $line -> name old new]} {
         error "unreadable line in $swaps: $line"
     }
     set inst [$block findInst $name]
