@@ -53,10 +53,11 @@ ci-flow: build/flow/scan_stitch.odb early
 
 # SIGN-OFF
 # Everything from a clean checkout to the GDS and the hand-off views, then
-# signoff's whole run and the project's own checks. It takes hours.
+# signoff's whole run and the project's own checks. It takes hours. The run's
+# figures go to runs/signoff.csv.
 .PHONY: signoff
 signoff: gds views final_picture check_floorplan
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --record
 	$(MAKE) own-checks
 
 # Keep the SPEF files that the Liberty views are made from. Only these are
