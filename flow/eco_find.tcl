@@ -1,19 +1,18 @@
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 read_db $build/routed.odb
-source $flow(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib [concat $flow(WC_NLDM_LIB_FILES) $flow(ADDITIONAL_LIBS)] {
-    read_liberty $lib
-}
+read_libraries
 set_parasitics
 
 # EXTRACTED PARASITICS
 # The repairs before routing saw estimated wires. The last slew misses show
-# only on the extracted ones, so the ECO reads those at the slow corner.
+# only on the extracted ones, so the ECO reads those at both corners. A
+# high-fanout net in the pool met its limit at SS and missed it by 2 ps at FF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $flow(RCX_RULES)
-write_spef $build/eco_ss.spef
-read_spef $build/eco_ss.spef
+write_spef $build/eco.spef
+read_spef -corner ss $build/eco.spef
+read_spef -corner ff $build/eco.spef
 read_constraints $flow(SDC_FILE)
 
 set block [ord::get_db_block]
@@ -24,8 +23,8 @@ set stream [open $report w]
 # DRIVER SWAPS
 # The swaps are found here and applied to the routed database by eco.tcl in a
 # session of its own, because extraction drops the router's patches from the
-# database that it runs on. A pin over its slew limit gets its net's driver swapped to the SLVT cell of
-# the same size. The footprint is the same, so no cell moves and no wire is
+# database that it runs on. A pin over its slew limit gets its net's driver
+# swapped to the SLVT cell of the same size. The footprint is the same, so no cell moves and no wire is
 # rerouted. Each driver is swapped once.
 proc slew_violators {file} {
     report_check_types -max_slew -violators > $file
@@ -42,11 +41,11 @@ set swapped {}
 foreach pin_name [slew_violators $build/reports/eco_slew_before.txt] {
     set pin [get_pins $pin_name]
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        set inst_name [get_full_name [get_cells -of_objects $driver]]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set inst_name [$inst getName]
         if {$inst_name in $swapped} {
             continue
         }
-        set inst [$block findInst $inst_name]
         set master [[$inst getMaster] getName]
         if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
             continue
