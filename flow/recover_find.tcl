@@ -102,17 +102,36 @@ proc cell_slack {pins} {
     return $worst
 }
 
-proc net_slack {pins} {
-    set worst 1e30
+# The worst slack that a step of the cell can reach: the pins on its nets,
+# and the outputs of the cells that it drives, whose delay and slew follow
+# its own output slew.
+proc reach_slack {pins} {
+    set reached {}
     foreach pin $pins {
         foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
-            set slack [get_property $other slack_max]
-            if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-                set worst $slack
+            lappend reached $other
+            if {[get_property $pin direction] eq "output" && [get_property $other direction] eq "input"} {
+                lappend reached {*}[get_pins -quiet -of_objects [get_cells -of_objects $other] -filter "direction == output"]
             }
         }
     }
-    return $worst
+    return [cell_slack $reached]
+}
+
+# The drivers of a pin's net and of that driver's inputs, whose slew the
+# driver passes on.
+proc slew_sources {pin_name} {
+    set sources {}
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        lappend sources $cell
+        foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            foreach source [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+                lappend sources [get_cells -of_objects $source]
+            }
+        }
+    }
+    return $sources
 }
 
 proc electrical_violators {} {
@@ -174,12 +193,12 @@ foreach margin {300 200 120 80 50 30 20 12 6} {
 
     for {set pass 0} {$pass < 20} {incr pass} {
         set back {}
-        # A stepped cell is taken back when any pin on its nets lies on a
-        # path below the floor. The side loads count, since their pin
+        # A stepped cell is taken back when a path below the floor passes a
+        # pin that its step reaches. The side loads count, since their pin
         # capacitance slows the drivers of those paths.
         if {[sta::worst_slack -max] < $setup_floor} {
             dict for {name entry} $round {
-                if {[net_slack [lindex $entry 2]] < $setup_floor} {
+                if {[reach_slack [lindex $entry 2]] < $setup_floor} {
                     lappend back $name
                 }
             }
@@ -192,12 +211,17 @@ foreach margin {300 200 120 80 50 30 20 12 6} {
                 }
             }
         }
-        # A slew or capacitance miss takes back the net's driver and loads,
-        # since a stepped load can add pin capacitance too.
+        # A slew or capacitance miss takes back the net's loads, its driver
+        # and the cells that drive the driver, since a stepped load adds pin
+        # capacitance and a slower input slew reaches the driver's output.
         set electrical [electrical_violators]
         foreach pin_name $electrical {
+            set cells [slew_sources $pin_name]
             foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]]] {
-                set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+                lappend cells [get_cells -of_objects $pin]
+            }
+            foreach cell $cells {
+                set name [[sta::sta_to_db_inst $cell] getName]
                 if {[dict exists $round $name]} {
                     lappend back $name
                 }
@@ -207,7 +231,8 @@ foreach margin {300 200 120 80 50 30 20 12 6} {
             $pass [sta::worst_slack -max] [sta::worst_slack -min] [llength $electrical] [llength [lsort -unique $back]]]
         set back [lsort -unique $back]
         if {![llength $back]} {
-            if {[sta::worst_slack -max] >= $setup_floor && [sta::worst_slack -min] >= $hold_floor} {
+            if {[sta::worst_slack -max] >= $setup_floor && [sta::worst_slack -min] >= $hold_floor
+                && ![llength $electrical]} {
                 break
             }
             # A miss that no single step explains, such as a clock arrival
