@@ -54,11 +54,13 @@ ci-flow: build/flow/scan_stitch.odb early
 # SIGN-OFF
 # Everything from a clean checkout to the GDS and the hand-off views, then
 # signoff's whole run and the project's own checks. It takes hours. The run's
-# figures go to runs/signoff.csv.
+# figures go to runs/signoff.csv, and the own checks run even when signoff
+# fails, so that every miss is seen.
 .PHONY: signoff
 signoff: gds views final_picture check_floorplan
-	signoff run $(SIGNOFF_CONFIG) --record
-	$(MAKE) own-checks
+	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
+	  $(MAKE) own-checks || status=1; \
+	  exit $$status
 
 # Keep the SPEF files that the Liberty views are made from. Only these are
 # named, since an empty .SECONDARY makes every target secondary, and make then
