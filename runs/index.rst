@@ -70,3 +70,23 @@ signoff run, written by ``signoff run --record``.
      - 0
      - 7,781.3
      - ``signoff_1.rst``
+   * - signoff_3, trial
+     - 2e2cea5
+     - Vt recovery on the working-tree database, swap list refused
+     - +28.1
+     - 0
+     - +2.7 (FF, flow constraints)
+     - 0
+     - not run
+     - 7,781.3
+     - ``signoff_3.rst``
+   * - signoff_3
+     - e850eb4
+     - clean checkout, recovery, whole signoff run, SIGNOFF PASS
+     - +27.7
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 7,781.9
+     - ``signoff_3.rst``
