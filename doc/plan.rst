@@ -287,11 +287,14 @@ at TT before and after recovery is reported from the same workload.
   same name and width, so no cell moves and no wire changes.
 - Clock buffers, clock gates and every other cell that a clock net reaches
   keep their Vt, so latency and skew stay as the tree left them.
-- The closed database's worst setup and hold slacks are the floors. A round
-  steps the cells whose slack clears the floor by its margin (300 ps down to
-  6 ps), then takes back every step that sits on a net of a path below a
-  floor or on a net that breaks a slew or capacitance limit. A cell taken back
-  keeps its Vt in later rounds.
+- The closed database's worst setup and hold slacks, less the 0.1 ps that
+  the reports resolve, are the floors. A round steps the cells whose slack
+  clears the floor by its margin (300 ps down to 6 ps), then takes back every
+  step that reaches a path below a floor (its own nets and the outputs of the
+  cells it drives) or a net that breaks a slew or capacitance limit. A cell
+  taken back keeps its Vt in later rounds.
+- The slew ECO before it reads both corners, since a 93-load net in the pool
+  met its limit at SS and missed it by 2 ps at FF.
 
 Floorplan
 ---------
