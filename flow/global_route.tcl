@@ -21,10 +21,11 @@ set before [list [sta::worst_slack -corner ss -max] [sta::total_negative_slack -
 
 # TIMING REPAIR
 # Repairs move cells, so the nets they touch are routed again incrementally.
-# Extracted slews came out up to 11% above the global-route estimate, and a
-# 93-load net in the pool reached 354 ps against the 320 ps limit, which no
-# driver swap mends. Nets within 20% of the limit are therefore buffered here.
+# A 93-load net in the pool reached 354 ps of extracted slew against the
+# 320 ps limit, which no driver swap mends, so nets within 20% of the limit
+# and above 48 loads are buffered here as in the placement repair.
 global_route -start_incremental
+set_max_fanout 48 [current_design]
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $flow(HOLD_MARGIN)

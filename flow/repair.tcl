@@ -5,7 +5,12 @@ set_dont_use $flow(PLACE_DONT_USE)
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
+# A repair buffer in the pool drove 93 loads and reached 341 to 354 ps of
+# slew at FF once routed, against 320 ps, in two of three runs. The flow's
+# repairs therefore split nets above 48 loads. The hand-off SDC sets no such
+# limit.
 set start [clock milliseconds]
+set_max_fanout 48 [current_design]
 repair_design
 estimate_parasitics -placement
 
