@@ -59,7 +59,7 @@ export CTS_ROOT_BUFFER         = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE        = 20
 export CTS_CLUSTER_DIAMETER    = 50        # um
-# Extracted FF hold came out 9 to 11 ps under the margin set before routing.
+# Extracted FF hold came out 8 to 11 ps under the margin set before routing.
 export HOLD_MARGIN             = 15        # ps, at every corner
 
 # ROUTING
