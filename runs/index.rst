@@ -90,3 +90,13 @@ signoff run, written by ``signoff run --record``.
      - 0
      - 7,781.9
      - ``signoff_3.rst``
+   * - signoff_4
+     - 960dc87, dc04f72
+     - three clean-checkout runs, stopped in the slew ECO
+     - +26.2 to +28.4 (extracted)
+     - 0
+     - -1.3 to +1.9 (FF, extracted)
+     - 0
+     - 0 router
+     - 7,781.9 to 7,788.0
+     - ``signoff_4.rst``
