@@ -100,3 +100,13 @@ signoff run, written by ``signoff run --record``.
      - 0 router
      - 7,781.9 to 7,788.0
      - ``signoff_4.rst``
+   * - signoff_5
+     - a620335
+     - one make signoff from a clean checkout, SIGNOFF PASS
+     - +24.9
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 7,893.8
+     - ``signoff_5.rst``
