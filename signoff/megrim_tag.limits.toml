@@ -82,3 +82,8 @@ max = 0
 figure = "latency_over_bound"            # 840 cycles at six lanes, last input beat to score
 value = "bench_max_latency - 3888 / bench_lanes - 192"
 max = 0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                  # 176.04 x 111.24 um at RTL freeze, 52% starting utilization, 1.58:1
+max = 19600
