@@ -8,10 +8,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Every scan flop takes its scan input and every clock gate is open while the
-# chains shift.
-set_case_analysis 1 [get_ports scan_en]
-# Test mode holds the memory enables low.
+# scan_en is left free, so that its paths to the scan flops and the clock
+# gates are timed as the tester drives it between shift and capture. Test mode
+# holds the memory enables low.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -46,6 +45,15 @@ set_input_delay {*}$cfg -max 4000 $cfg_inputs
 set_input_delay {*}$cfg -min 0 $cfg_inputs
 set_output_delay {*}$cfg -max 4000 $cfg_outputs
 set_output_delay {*}$cfg -min 0 $cfg_outputs
+
+# SCAN ENABLE
+# The tester drives scan_en to the flops of both clocks, so it is budgeted
+# against each. A launch against one clock is not timed to the other clock's
+# flops, since the crossing bound below would otherwise apply to it.
+set_input_delay {*}$cfg -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # RESETS
 # The resets are asynchronous, so their arrival is taken at the clock edge and

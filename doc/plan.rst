@@ -299,10 +299,17 @@ at TT before and after recovery is reported from the same workload.
 Floorplan
 ---------
 
-The first estimate, redone from the first synthesized area, is 50,000 cells at
-about 0.12 um2, or 6,000 um2, and 2,702 um2 of macros. Utilization is
-standard-cell plus macro area over core area, 52% at the floorplan, so the core
-is about 16,700 um2, or 164 um x 102 um at 1.6:1 with the long edge south.
+The specification estimates about 50,000 placed cells at six lanes, which is
+the planned lane count and the allowed setting nearest that estimate (three
+lanes would halve the array but not the memories). The first synthesis at six
+lanes gave 57,071 cells and 7,119.9 um2 of cell area, with 2,702.0 um2 of
+macros. Utilization is standard-cell plus macro area over core area, 52% at the
+floorplan, so the core needs (7,119.9 + 2,702.0) / 0.52 = 18,888 um2. At 1.6:1
+with the long edge south that is 173.9 x 108.7 um, which the site grid
+(0.054 um) and 404 rows of 0.27 um make 173.88 x 109.08 um, or 18,966.8 um2 at
+51.8%. A core margin of four rows (1.08 um) on every side gives the die of
+176.04 x 111.24 um (19,582.8 um2, 1.58:1), which the specification's outline
+bounds at 19,600 um2.
 
 .. code-block:: text
 
