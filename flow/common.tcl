@@ -67,9 +67,19 @@ proc load_stage {odb {sdc ""}} {
     read_constraints $sdc
 }
 
+# Each saved stage also leaves the checksum of its DEF, so that two builds of
+# one commit can be compared stage by stage.
 proc save_stage {odb} {
     global build
     write_db $build/$odb
+    set stage [file rootname $odb]
+    set def $build/$stage.digest.def
+    write_def $def
+    set digest [lindex [exec sha256sum $def] 0]
+    file delete $def
+    set stream [open $build/reports/digest_$stage.txt w]
+    puts $stream "$odb DEF sha256 $digest"
+    close $stream
 }
 
 # COUNTS

@@ -116,7 +116,6 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $flow(HOLD_MARGIN)
 detailed_placement
-optimize_mirroring
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 check_placement -verbose -report_file_name $build/reports/check_placement.txt
 

@@ -2,9 +2,11 @@ source [file dirname [info script]]/common.tcl
 load_stage repair.odb
 
 # LEGALIZATION
+# No optimize_mirroring here or after the tree. It visits nets of equal length
+# in an order that follows memory addresses, so one placement mirrored 19,044
+# cells in one run and 19,045 in the next, and the builds parted from there.
 set start [clock milliseconds]
 detailed_placement
-optimize_mirroring
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 check_placement -verbose -report_file_name $build/reports/check_placement.txt
 
