@@ -1,6 +1,7 @@
 # CLOCKS
-create_clock -name core_clk -period 10000 [get_ports core_clk]
-create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+# The tester drives both clock ports in phase while the chains shift, so one
+# clock times both trees and every path between them.
+create_clock -name shift_clk -period 10000 [get_ports {core_clk cfg_clk}]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -27,55 +28,20 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfil
 
 source /opt/signoff/sdc.tcl
 
-# CORE_CLK PORTS
-# Chain 7 holds the cfg_clk flops and the other chains the core_clk flops.
-set core [at_mean_arrival core_clk]
-set core_inputs [get_ports {cand_valid cand_data[*] cand_tag[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en test_mode}]
-set core_outputs [get_ports {cand_ready score_valid score_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 4000 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
-set_output_delay {*}$core -max 4000 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
-
-# CFG_CLK PORTS
-set cfg [at_mean_arrival cfg_clk]
-set cfg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
-set cfg_outputs [get_ports {reg_rdata[*] reg_ack scan_out[7]}]
-set_input_delay {*}$cfg -max 4000 $cfg_inputs
-set_input_delay {*}$cfg -min 0 $cfg_inputs
-set_output_delay {*}$cfg -max 4000 $cfg_outputs
-set_output_delay {*}$cfg -min 0 $cfg_outputs
-
-# SCAN ENABLE
-# The tester drives scan_en to the flops of both clocks, so it is budgeted
-# against each. A launch against one clock is not timed to the other clock's
-# flops, since the crossing bound below would otherwise apply to it.
-set_input_delay {*}$cfg -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
-set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# PORTS
+set shift [at_mean_arrival shift_clk]
+set_input_delay {*}$shift -max 4000 [all_inputs -no_clocks]
+set_input_delay {*}$shift -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$shift -max 4000 [all_outputs]
+set_output_delay {*}$shift -min 0 [all_outputs]
 
 # RESETS
 # The resets are asynchronous, so their arrival is taken at the clock edge and
 # the bound below sets the budget in place of a port delay.
-set_input_delay {*}$core -max 0 [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg -max 0 [get_ports cfg_rst_n]
-set_input_delay {*}$cfg -min 0 [get_ports cfg_rst_n]
+set_input_delay {*}$shift -max 0 [get_ports {core_rst_n cfg_rst_n}]
+set_input_delay {*}$shift -min 0 [get_ports {core_rst_n cfg_rst_n}]
 # Both resets are asserted asynchronously and enter two-flop synchronizers in
 # each domain. One core period bounds their skew across the synchronizers.
 set_max_delay -ignore_clock_latency 891 -from [get_ports {core_rst_n cfg_rst_n}]
 # Asynchronous reset inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
-
-# CLOCK DOMAIN CROSSINGS
-# The two shift clocks come from their own ports with no defined phase, and the
-# register handshake crosses as in functional mode. One core period bounds the
-# skew between the held bits and their qualifier.
-set_max_delay -ignore_clock_latency 891 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-# Same bound from the register port side into the core.
-set_max_delay -ignore_clock_latency 891 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-# Crossings between the unrelated clocks have no hold relation.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-# Same for the crossings into the core.
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
