@@ -46,7 +46,7 @@ COMMON = flow/common.tcl $(BUILD)/settings.tcl flow/megrim_tag_flow.sdc \
 
 .PHONY: all synth floorplan pdn scan global_place scan_stitch repair detail_place \
 	cts global_route detail_route eco recover finish gds views final_picture \
-	timing congestion picture check_floorplan clean_flow FORCE
+	timing congestion picture check_floorplan handoff paths clean_flow FORCE
 
 all: timing congestion picture check_floorplan
 
@@ -189,9 +189,58 @@ $(BUILD)/views/megrim_tag_%.spef: $(BUILD)/extract_%.sum
 $(BUILD)/views/megrim_tag_%.lib: $(BUILD)/views_%.sum $(BUILD)/views/megrim_tag_%.spef
 	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 
+# HAND-OFF FOLDER
+# The views are copied, not linked, since the flow rewrites its files in
+# place and a link would change a view behind its manifest. The read-back
+# runs every time.
+HANDOFF       = build/handoff
+HANDOFF_LOGS  = $(BUILD)/handoff_logs
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/megrim_tag,.gds .lef _ss.lib _ff.lib .v \
+	_ss.spef _ff.spef _func.sdc _shift.sdc)
+handoff_copy  = mkdir -p $(HANDOFF) && cp $(1) $@.new && mv $@.new $@
+
+handoff: $(HANDOFF)/MANIFEST.txt
+	scripts/handoff_readback.sh $(HANDOFF) $(BUILD) $(HANDOFF_LOGS)
+
+$(HANDOFF)/megrim_tag.gds: $(BUILD)/final.gds
+	$(call handoff_copy,$<)
+
+$(HANDOFF)/megrim_tag.v: $(BUILD)/final.odb
+	$(call handoff_copy,$(BUILD)/final.v)
+
+# The abstract is written in the SS session.
+$(HANDOFF)/megrim_tag.lef: $(BUILD)/views/megrim_tag_ss.lib
+	$(call handoff_copy,$(BUILD)/views/megrim_tag.lef)
+
+$(addprefix $(HANDOFF)/megrim_tag_,ss.lib ff.lib ss.spef ff.spef): $(HANDOFF)/%: $(BUILD)/views/%
+	$(call handoff_copy,$<)
+
+$(HANDOFF)/megrim_tag_%.sdc: constraints/megrim_tag_%.sdc flow/handoff_sdc.tcl flow/common.tcl \
+		$(BUILD)/final.odb $(BUILD)/views/megrim_tag_ss.spef $(BUILD)/views/megrim_tag_ff.spef
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	MODE_SDC=$< HANDOFF_SDC=$@.new $(OPENROAD) flow/handoff_sdc.tcl 2>&1 \
+	  | tee $(HANDOFF_LOGS)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.new $@
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.sh FORCE
+	scripts/handoff_manifest.sh $(HANDOFF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(REPORTS)/final.png: $(BUILD)/final_picture.sum
 	$(OPENROAD) flow/final_picture.tcl 2>&1 | tee $(BUILD)/final_picture.log; test $${PIPESTATUS[0]} -eq 0
 	test -s $@ && test $$(stat -c %s $@) -lt 300000
+
+# WORST PATHS BY CLASS
+# Each mode and corner is timed in a session of its own.
+paths: $(REPORTS)/paths_func_ss.txt $(REPORTS)/paths_func_ff.txt \
+	$(REPORTS)/paths_shift_ss.txt $(REPORTS)/paths_shift_ff.txt
+
+$(BUILD)/paths.sum: flow/report_paths.tcl $(COMMON) constraints/megrim_tag_shift.sdc \
+	$(BUILD)/final.odb $(BUILD)/views/megrim_tag_ss.spef $(BUILD)/views/megrim_tag_ff.spef
+
+$(REPORTS)/paths_%.txt: $(BUILD)/paths.sum
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/report_paths.tcl 2>&1 \
+	  | tee $(BUILD)/paths_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 # REPORTS
 timing: $(REPORTS)/timing_func_ss.txt

@@ -54,11 +54,14 @@ ci-flow: build/flow/scan_stitch.odb early
 # SIGN-OFF
 # Everything from a clean checkout to the GDS and the hand-off views, then
 # signoff's whole run and the project's own checks. It takes hours. The run's
-# figures go to runs/signoff.csv, and the own checks run even when signoff
-# fails, so that every miss is seen.
+# figures go to runs/signoff.csv. The hand-off read-back, the path reports,
+# signoff and the own checks each run even when one before them fails, so that
+# every miss is seen.
 .PHONY: signoff
 signoff: gds views final_picture check_floorplan
-	signoff run $(SIGNOFF_CONFIG) --record; status=$$?; \
+	status=0; \
+	  $(MAKE) -k handoff paths || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  exit $$status
 

@@ -72,7 +72,9 @@ save_stage final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-# The hand-off SDC is the functional one, read after the flow's own.
+# The constraints the flow closed this database with, its own exceptions
+# included. The hand-off SDC of each mode comes from flow/handoff_sdc.tcl in a
+# session of its own, since a second read_sdc here would add to these, not
+# replace them.
 file mkdir $build/views
-read_constraints $flow(SDC_FILE)
-write_sdc $build/views/megrim_tag.sdc
+write_sdc -no_timestamp $build/views/megrim_tag.sdc

@@ -1,0 +1,421 @@
+Megrim-TAG integration
+======================
+
+Megrim-TAG is one flat ASAP7 hard macro, ``megrim_tag``, and the trigger
+processor places 24 copies of it. These notes give what the chip team needs to
+place, feed, clock, reset and test the copies. ``make handoff`` collects the
+views in ``build/handoff/``, lists each with its size, sha256 and the commit
+that built it in ``MANIFEST.txt``, and reads every view back with the tool that
+consumes it (``readback.txt``). ``make signoff`` builds the folder as well.
+
+Figures are from run ``signoff_5`` (commit a620335, ``runs/signoff_5.rst``)
+unless a row names another source. The read-back results are from ``make
+handoff`` on the ``signoff_5`` database with the constraints of commit 296c288.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - File
+     - Corner or mode
+     - Content
+   * - ``megrim_tag.gds``
+     -
+     - Layout with one top cell. The cells of the three SRAM types are empty,
+       since the kit's SRAMs are abstracts without layout.
+   * - ``megrim_tag.lef``
+     -
+     - Abstract for placement and routing
+   * - ``megrim_tag_ss.lib``, ``megrim_tag_ff.lib``
+     - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
+     - Timing models of the functional mode
+   * - ``megrim_tag.v``
+     -
+     - Final netlist with fillers and taps, without supply ports
+   * - ``megrim_tag_ss.spef``, ``megrim_tag_ff.spef``
+     - SS, FF
+     - Extracted parasitics. The kit has one set of extraction rules, so both
+       files hold the same values.
+   * - ``megrim_tag_func.sdc``, ``megrim_tag_shift.sdc``
+     - func, shift
+     - Block constraints of each mode, written from the mode's own SDC on the
+       final database and needing no other file
+
+The views serve two kinds of timing. In chip-level STA the Liberty views stand
+in for the block. The netlist with a SPEF and a mode's SDC times the block on
+its own, and the SDCs apply only there, because their port delays refer to
+register clock pins inside the block.
+
+Outline and pins
+----------------
+
+The die is 176.04 x 111.24 um with its origin at 0, 0 (class ``BLOCK``). All
+212 signal pins are on M5 at the south edge, each 0.024 um wide and 0.192 um
+deep, in the order of the interface note (Ports, Pin order). ``core_clk`` is at
+the centre of the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 22 28
+
+   * - Group
+     - Pins, west to east
+     - Pin centres, x (um)
+     - Pitch (um)
+   * - 1
+     - ``scan_in[0..7]``, ``scan_en``, ``test_mode``
+     - 2.988 to 7.548
+     - 0.480 or 0.528, 0.503 on average
+   * - 2
+     - ``reg_req`` to ``cfg_rst_n``
+     - 8.028 to 48.300
+     - 0.480 or 0.528, 0.503 on average
+   * - 3
+     - ``cand_valid`` to ``cand_tag[11]``
+     - 48.780 to 87.516
+     - 0.480 or 0.528, 0.503 on average
+   * - 4
+     - ``core_clk``, ``core_rst_n``
+     - 88.044, 90.060
+     - 2.016
+   * - 5
+     - ``score_valid``, ``score_data[0..31]``
+     - 92.076 to 156.828
+     - 2.016 or 2.064, 2.024 on average
+   * - 6
+     - ``scan_out[0..7]``
+     - 158.892 to 173.052
+     - 2.016 or 2.064, 2.024 on average
+
+Note that the abstract obstructs M1 to M9 and the Vt layers over one rectangle,
+1.08 to 174.96 um in x and 0 to 110.444 um in y, and that rectangle covers every
+pin shape. A router that honours an obstruction over a pin on the same layer
+will not reach the pins. We have not tried top-level pin access with this
+abstract.
+
+Supplies
+--------
+
+The supplies leave the block as M9 straps over its full height. Inside, M1 and
+M2 rails, M5 to M7 straps and an M8 and M9 mesh of 21.6 um pitch carry them
+down to the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Left edges, x (um)
+     - Extent, y (um)
+   * - ``VDD``
+     - M9
+     - 8
+     - 1.6
+     - 16.48 + 21.6 k, k = 0 to 7
+     - 1.071 to 110.169
+   * - ``VSS``
+     - M9
+     - 8
+     - 1.6
+     - 5.68 + 21.6 k, k = 0 to 7
+     - 1.071 to 110.169
+
+Sign-off fed each net over these pins, so the chip must connect all 16 straps.
+The abstract obstructs M9 over the whole outline, the straps included, and
+leaves V9 and the Pad layer free. The chip can land on the straps from Pad
+through V9, or run its own M9 stripes exactly over them. Copies whose x
+offsets differ by a multiple of 21.6 um keep their straps on one 21.6 um M9
+pitch.
+
+Static IR drop
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop in the block (``signoff_5``)
+     - Specification, per rail
+     - Left for the chip's grid at 0.7 V
+   * - ``VDD``
+     - 1.82% (12.7 mV)
+     - 2%
+     - 0.18% (1.3 mV)
+   * - ``VSS``
+     - 1.67% (11.7 mV)
+     - 2%
+     - 0.33% (2.3 mV)
+
+The block's figure takes its M9 straps as ideal supplies, and the drop of the
+chip's grid up to the straps adds to it. If the chip holds each rail to the same
+2% from its own supply to the cells, its grid has only the remainder in the last
+column, with all 24 copies drawing at once (71.5 mA per copy at 50.06 mW and
+0.7 V). The block's analysis took 2 mW per SRAM as the specification gives
+for the grid. The workload puts 24.2 mW into the nine SRAMs, 2.7 mW each on
+average, so the SRAMs' share of the block's own drop may be larger than
+analysed.
+
+Clocks
+------
+
+``core_clk`` runs at 1,122 MHz (0.891 ns) and ``cfg_clk`` at 100 MHz in the
+functional mode. Both run at 100 MHz in the shift mode. Each is buffered inside
+from its pin, and the block was closed with 27 ps setup and 8 ps hold
+uncertainty and 5% OCV derating (10% on the SRAMs).
+
+.. list-table:: Clock insertion delay, ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Flop clock pins, late: min / mean / max
+     - Flop clock pins, early: min / mean / max
+     - Liberty ``max_clock_tree_path``, rise / fall
+     - Liberty ``min_clock_tree_path``, rise / fall
+   * - ``core_clk``
+     - SS
+     - 284.3 / 331.8 / 358.4
+     - 246.1 / 286.2 / 307.9
+     - 292.0 / 310.6
+     - 168.1 / 176.5
+   * - ``core_clk``
+     - FF
+     - 161.2 / 187.1 / 204.7
+     - 140.6 / 162.6 / 178.0
+     - 175.7 / 183.3
+     - 94.8 / 94.6
+   * - ``cfg_clk``
+     - SS
+     - 183.3 / 190.2 / 196.8
+     - 160.5 / 164.8 / 168.9
+     - 138.3 / 150.7
+     - 121.3 / 141.7
+   * - ``cfg_clk``
+     - FF
+     - 100.9 / 103.8 / 106.5
+     - 88.9 / 90.7 / 92.4
+     - 83.0 / 84.7
+     - 75.4 / 78.0
+
+The flop figures come from ``clock_skew_ss.txt`` and ``clock_skew_ff.txt`` of
+``signoff_5``, one corner per session, with the SDC's port driver and
+derating. The nine SRAM clock pins of ``core_clk`` are earlier, 233.6 to
+303.5 ps late at SS. The Liberty arcs are what chip-level STA sees. They were
+written without the port driver and lie below the flop arrivals, by 40 ps
+(``core_clk``) and 52 ps (``cfg_clk``) against the late mean at SS. We have not
+reconciled the two.
+
+Port budgets
+------------
+
+The budgets below are the specification's limits
+(``signoff/megrim_tag.limits.toml``) as the SDCs of commit 296c288 set them. An
+input budget is the time after the clock edge, as it arrives at the block's
+registers, within which the chip brings the input to the pin. An output budget
+is the time the chip may take after the pin. The SDCs take that edge at one
+register near the mean arrival (``-reference_pin``, ``u_pool/pair_q[461]`` for
+``core_clk`` and ``u_cdc_handshake/hold_wdata[7]`` for ``cfg_clk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 28 14
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input, min / max
+     - Output, min / max
+   * - ``cand_valid``, ``cand_data``, ``cand_tag`` / ``cand_ready``
+     - func
+     - ``core_clk``
+     - 0 / 320 ps
+     - 0 / 355 ps
+   * - ``score_valid``, ``score_data``
+     - func
+     - ``core_clk``
+     -
+     - 0 / 355 ps
+   * - ``reg_*``
+     - func
+     - ``cfg_clk``
+     - 0 / 4.5 ns
+     - 0 / 4.5 ns
+   * - ``scan_in[0..6]``, ``scan_en``, ``test_mode`` / ``scan_out[0..6]``
+     - func
+     - ``core_clk``
+     - 0 / 445 ps
+     - 0 / 445 ps
+   * - ``scan_in[7]`` / ``scan_out[7]``
+     - func
+     - ``cfg_clk``
+     - 0 / 5.0 ns
+     - 0 / 5.0 ns
+   * - every port (``scan_en`` against both clocks)
+     - shift
+     - both
+     - 0 / 4.0 ns
+     - 0 / 4.0 ns
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - both
+     - both
+     - at most 891 ps from the pin, no hold check
+     -
+
+The scan ports have no functional budget in the specification. The SDC times
+them at half a period so that no path is left unconstrained. Every input was
+driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 10 fF, in both
+modes. The Liberty views were written without that driver, so the chip's own
+driver sets the input transitions. They model the functional mode only, and
+``scan_en`` and ``test_mode`` have no arcs in them.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously, for at least 4
+``cfg_clk`` cycles (40 ns) with both clocks running (the interface note,
+Resets). Each is synchronized by two flops in each domain that uses it, so the
+logic leaves reset 2 to 3 cycles of its clock after the pin rises. No release
+order is needed, since a register request raised while the core is in reset
+waits until the core has left it. After power-up the sequence is:
+
+- both resets asserted together for at least 40 ns with both clocks running,
+- both released,
+- the configuration registers and both memories loaded over the register port,
+- ``CTRL.run`` set.
+
+The cluster builder of a copy must receive the same core reset. Copies that
+share one reset net can leave reset one cycle apart, because each has its own
+synchronizer.
+
+Scan
+----
+
+The block has full scan in 8 chains (``build/flow/reports/scan_chains.txt``,
+``signoff_5``). In the shift mode ``scan_en`` and ``test_mode`` are 1 and both
+clocks run at 100 MHz from their own ports (the interface note, Modes). While
+``test_mode`` is 1 the enables and the clocks of all nine memories are held
+off, so a shift never writes a memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0
+     - ``core_clk``
+     - 869
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1 to 6
+     - ``core_clk``
+     - 868 each
+     - ``scan_in[1..6]``, ``scan_out[1..6]``
+   * - 7
+     - ``cfg_clk``
+     - 90
+     - ``scan_in[7]``, ``scan_out[7]``
+
+A full load takes 869 shift cycles, 8.69 us at 100 MHz. The order of the flops
+and whether each is loaded and unloaded inverted are in ``scan_chains.txt``,
+which is not part of the hand-off folder.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Power on the workload
+     - 50.06 mW
+     - ``signoff_5``
+   * - of which in the SRAMs
+     - 24.2 mW
+     - ``signoff_5``
+   * - TT leakage after Vt recovery
+     - 1.2574 mW, of which 1.1601 mW in the SRAMs
+     - ``make vt-report``, ``signoff_5``
+   * - 24 copies on the workload
+     - 1.20 W, about 1.72 A at 0.7 V
+     - derived from ``signoff_5``
+
+Estimates from typical SRAM views
+---------------------------------
+
+The kit has a typical view only for each SRAM, and both corners read it. The
+following therefore rest on estimates:
+
+- every timing arc of the Liberty views through an SRAM, and the setup and hold
+  figures of paths through the SRAMs, which carry 10% derating either way,
+- the 24.2 mW of SRAM power and its share of the 50.06 mW,
+- the IR drop, which took 2 mW per SRAM,
+- the SRAM layout, which is empty in the GDS and given only by the kit's LEF.
+
+Read-back
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - View
+     - Read by
+     - Checked
+   * - all nine
+     - ``sha256sum``
+     - size and sha256 as in ``MANIFEST.txt``
+   * - ``megrim_tag.v``
+     - OpenSTA
+     - links with each corner's libraries, 212 ports, only fillers and taps
+       (7 cell types) without a timing view
+   * - ``megrim_tag_ss.spef``, ``megrim_tag_ff.spef``
+     - OpenSTA, on the netlist
+     - read without messages, no driver partly annotated, unannotated
+       drivers only on nets without load (50 in each)
+   * - ``megrim_tag_ss.lib``, ``megrim_tag_ff.lib``
+     - OpenSTA
+     - read without messages, cell ``megrim_tag`` with the netlist's ports and
+       directions plus ``VDD`` and ``VSS``, ``core_clk`` and ``cfg_clk`` clock
+       pins
+   * - ``megrim_tag_func.sdc``, ``megrim_tag_shift.sdc``
+     - OpenSTA, on the netlist
+     - no ``source`` or project procedure, every query finds its object, no
+       messages, ``check_setup`` clean
+   * - ``megrim_tag.lef``
+     - OpenROAD, beside ``final.def``
+     - size and origin as the die, pin names, directions, and the layer and
+       position of every pin shape
+   * - ``megrim_tag.gds``
+     - KLayout
+     - one top cell, extent as the die, pin labels as the DEF's pins
+
+Every view passed except ``megrim_tag_shift.sdc``. There ``check_setup`` finds
+192 unconstrained endpoints, the D pins of the flops that take the read data of
+the weight RAM (``u_broadcast/weight``), the dense RAM (``u_dense/dense_word``)
+and the feature buffer (``u_dense/feature_word_q``). In shift mode
+``test_mode`` stops the clocks of those memories, so their read data has no
+launching clock.
+
+The Liberty pins ``VDD`` and ``VSS`` are plain inputs of zero capacitance, not
+supply pins, and the netlist has no supply ports. A chip netlist that leaves
+them open will draw warnings for two unconnected inputs per copy.
+
+Not checked
+-----------
+
+- Chip-level routing to the pins and straps through the abstract, including
+  the obstruction over the pins.
+- The accuracy of the Liberty models against the netlist with its SPEF, and the
+  gap between their clock-tree arcs and the measured flop arrivals.
+- DRC and LVS of the GDS at the chip level, and the SRAM layout, which the kit
+  does not have.
+- The chip grid's own IR drop and the drop with the workload's SRAM power.
+- Shift-mode timing at the chip level, which the Liberty views do not model.
