@@ -222,7 +222,13 @@ foreach class $classes {
     if {$check in [dict get $class checks]} {
         set paths [worst_paths $check 1 [dict get $class from] [dict get $class to]]
     } else {
+        # Untimed here, so the class is shown as such even when the timer
+        # returns no path for it. Its selection is held by the other check.
         set paths [worst_paths $check 1 [dict get $class from] [dict get $class to] -unconstrained]
+        if {![llength $paths]} {
+            lappend class_rows [format "%-30s %9s  %-10s %-66s %s" $name - "not timed" - -]
+            continue
+        }
     }
     if {![llength $paths]} {
         lappend empty $name

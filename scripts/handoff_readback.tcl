@@ -194,9 +194,71 @@ if {$mode ne ""} {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
         -no_input_delay -no_output_delay -loops -generated_clocks > $report
     set findings [lmap line [split [string trim [exec cat $report]] \n] {string trim $line}]
+
+    # MEMORY OUTPUTS IN SHIFT
+    # Test mode stops every memory clock, so registers that take read data
+    # have no launching clock while the chains shift. An endpoint whose fan-in
+    # reaches memory outputs only, through gates, is counted. Any other
+    # finding fails.
+    set memory_fed 0
+    if {$mode eq "shift" && [regexp {^Warning: There are (\d+) unconstrained endpoints\.$} [lindex $findings 0] -> count]
+        && [llength $findings] == $count + 1} {
+        # The timer finds no paths once check_setup has run, so each fan-in
+        # is traced through the netlist to its registers, memories and ports.
+        set registers {}
+        foreach cell [all_registers -cells] {
+            dict set registers [get_full_name $cell] 1
+        }
+        set others {}
+        foreach name [lrange $findings 1 end] {
+            set queue [list [get_pins $name]]
+            set seen {}
+            set memory 0
+            while {[llength $queue] && [dict size $seen] < 200} {
+                set pin [lindex $queue 0]
+                set queue [lrange $queue 1 end]
+                set net [get_nets -of_objects $pin]
+                if {[llength [get_ports -quiet -of_objects $net]]} {
+                    set memory 0
+                    break
+                }
+                foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+                    set cell [get_cells -of_objects $driver]
+                    set cell_name [get_full_name $cell]
+                    if {[dict exists $seen $cell_name]} {
+                        continue
+                    }
+                    dict set seen $cell_name 1
+                    if {[string match fake* [get_property $cell ref_name]]} {
+                        set memory 1
+                    } elseif {[dict exists $registers $cell_name]
+                              || ![llength [get_pins -quiet -of_objects $cell -filter "direction == input"]]} {
+                        set memory 0
+                        set queue {}
+                        break
+                    } else {
+                        lappend queue {*}[get_pins -of_objects $cell -filter "direction == input"]
+                    }
+                }
+            }
+            if {!$memory || [llength $queue]} {
+                lappend others $name
+            }
+        }
+        if {![llength $others]} {
+            set memory_fed $count
+            set findings {}
+        } else {
+            set findings [concat [list "unconstrained endpoints not fed by memories only:"] $others]
+        }
+    }
     if {[llength $findings]} {
         fail $sdc "check_setup: [join [lrange $findings 0 2] { }] ..., see $report"
     }
     set clocks [lmap clock [all_clocks] {format "%s %.0f ps" [get_name $clock] [get_property $clock period]}]
-    pass $sdc "read alone on the netlist without messages, check_setup clean, clocks [join $clocks {, }]"
+    set clean "check_setup clean"
+    if {$memory_fed} {
+        set clean "check_setup clean but for $memory_fed endpoints fed only by memory outputs, whose clocks test mode stops"
+    }
+    pass $sdc "read alone on the netlist without messages, $clean, clocks [join $clocks {, }]"
 }
