@@ -27,25 +27,50 @@ scan-shift:
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_REPORT) \
 	  --out $(OWN_BUILD)/scan_shift --platform $(PLATFORM_DIR)
 
-# VT MIX AND LEAKAGE
+# VT MIX, LEAKAGE AND POWER
 # The closed database before recovery and the final one after it, both at TT
-# and read the same way.
+# and read the same way, with the same parasitics and the same activity. The
+# activity comes from the workload on the RTL over the bench's traffic window.
+# One extraction deck serves both corners, so the SS SPEF holds the wires of
+# either. Recovery only swaps Vt flavours and adds fill, so the same SPEF also
+# fits the database before it.
 VT_BEFORE ?= $(FLOW_OUT)/eco.odb
 VT_ODB    ?= $(FLOW_OUT)/final.odb
+VT_SPEF   ?= $(FLOW_OUT)/views/megrim_tag_ss.spef
+VT_SDC    ?= constraints/megrim_tag_func.sdc
+POWER_SOURCES   ?= $(RTL) tb/cells/icg_asap7.sv \
+  $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+POWER_PERIOD_NS ?= $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'core_clk'))")
+POWER_SCOPE     ?= megrim_tag_tb.dut
+# The top Makefile's OPENROAD runs the flow's fixed thread count, so this
+# check names its own.
+VT_OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 vt-report:
 	@mkdir -p $(OWN_BUILD)
+	@test -n "$(POWER_PERIOD_NS)" || { echo "FAIL vt-report: no core_clk period in design.json"; exit 1; }
+	@scripts/power_activity.sh $(OWN_BUILD)/power $(POWER_PERIOD_NS) $(POWER_SCOPE) $(NUM_CORES) $(POWER_SOURCES) \
+	  > $(OWN_BUILD)/power.log 2>&1; status=$$?; \
+	  tail -n 3 $(OWN_BUILD)/power.log; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -q '^FAIL vt-report' $(OWN_BUILD)/power.log || \
+	      echo "FAIL vt-report: activity run stopped with $$status, see $(OWN_BUILD)/power.log"; \
+	    exit 1; \
+	  fi
 	@for stage in before after; do \
 	  if [ $$stage = before ]; then odb=$(VT_BEFORE); mix=0; else odb=$(VT_ODB); mix=1; fi; \
 	  VT_ODB=$$odb VT_CHECK_MIX=$$mix VT_REPORT=$(OWN_BUILD)/vt_$$stage.txt PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(OPENROAD) scripts/vt_report.tcl > $(OWN_BUILD)/vt_$$stage.log 2>&1; status=$$?; \
+	  VT_ACTIVITY=$(OWN_BUILD)/power/activity.tsv VT_SPEF=$(VT_SPEF) VT_SDC=$(VT_SDC) \
+	    $(VT_OPENROAD) scripts/vt_report.tcl > $(OWN_BUILD)/vt_$$stage.log 2>&1; status=$$?; \
 	  echo "== $$stage recovery"; \
-	  grep -v 'STA-1212' $(OWN_BUILD)/vt_$$stage.log | tail -n 8; \
+	  grep -v 'STA-1212' $(OWN_BUILD)/vt_$$stage.log | tail -n 12; \
 	  if [ $$status -ne 0 ]; then \
 	    grep -q '^FAIL vt-report' $(OWN_BUILD)/vt_$$stage.log || \
 	      echo "FAIL vt-report: openroad stopped with $$status, see $(OWN_BUILD)/vt_$$stage.log"; \
 	    exit $$status; \
 	  fi; \
+	  grep -q '^power at TT' $(OWN_BUILD)/vt_$$stage.txt || \
+	    { echo "FAIL vt-report: no power with activity in $(OWN_BUILD)/vt_$$stage.txt"; exit 1; }; \
 	done
 	@cat $(OWN_BUILD)/vt_before.txt $(OWN_BUILD)/vt_after.txt > $(OWN_BUILD)/vt_report.txt
 
