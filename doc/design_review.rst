@@ -129,3 +129,66 @@ Second review
        and ``reg_ack`` is held until ``reg_req`` falls. The host repeats the
        whole access.
      - ``test=reset_core_xfer``
+
+Review of the signed-off design
+-------------------------------
+
+These findings came from reading the records of the first passing run
+(``signoff_5``), with no flow run for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - The passing run was made in a clone with no locked limits beside it, so
+       ``lock`` and the outline goal (``die_area_um2``) had no verdict.
+     - medium
+     - The locked limits are copied into ``signoff/`` and the sign-off run is
+       made from a clean clone that stands beside the locked files.
+     - run ``signoff_6`` (``lock`` and ``die_area_um2`` judged)
+   * - 16
+     - Two builds of one commit differed from legalization on, so the
+       signed-off figures could not be rebuilt from their commit.
+     - medium
+     - ``optimize_mirroring`` orders nets of equal length by address and is no
+       longer run. Each stage leaves the checksum of its DEF.
+     - runs ``repeat_1`` and ``signoff_6`` (equal checksums stage by stage)
+   * - 17
+     - The only path table on record was from placement, so what limits the
+       frequency of the routed design was not written down.
+     - low
+     - The final database's worst paths and the worst slack of each path
+       class are reported at SS and FF in both modes.
+     - run ``signoff_6`` (``reports/paths_*.txt``)
+   * - 18
+     - A layer bank read enable or the dense RAM enable stuck at 1 gives extra
+       reads that never reach the ports, and both mutants survived.
+     - medium
+     - The bench's memory models count reads and writes, and the bench checks
+       the counts of every candidate against the interface note.
+     - ``signoff`` mutants (30 of 30 caught), every bench run on the RTL and
+       both netlists
+   * - 19
+     - Both modes held ``scan_en`` by case analysis, so its paths into more
+       than 6,000 scan-enable pins and the clock gates' test enables were
+       bounded only by the flow's own 4 ns.
+     - high
+     - The shift mode leaves ``scan_en`` free under its 4.0 ns port budget.
+       Budgeted against two asynchronous clocks, the enable into the other
+       clock's flops either missed the one-period crossing bound by 4.1 ns or
+       was left without a bound, so the tester's in-phase clocks are one
+       clock in that mode, and the flow repairs hold between the two trees.
+     - ``signoff`` timing, shift mode, at SS, TT and FF
+   * - 20
+     - The plan still derived the core from 50,000 cells as 164 x 102 um,
+       which is not the die that was built.
+     - low
+     - The Floorplan section derives the 176.04 x 111.24 um die from the
+       first synthesis.
+     - the floorplan check and the ``die_area_um2`` goal

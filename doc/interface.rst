@@ -147,7 +147,7 @@ Modes
    * - ``shift``
      - 1
      - 1
-     - both 100 MHz from their own ports
+     - both 100 MHz from their own ports, in phase
 
 While ``test_mode`` is 1 the enables of all nine memories are held low, so that
 shifting random patterns through the enable registers never writes a memory.
@@ -204,6 +204,87 @@ candidate at once, so back-to-back candidates leave one score every 648 cycles
 840 cycles after its last beat was taken. At ``LANES = 3`` the figures are 1,296
 and 1,320 cycles per candidate, and the latency bound is 1,488 cycles. The
 register ``INFO`` gives ``LANES``.
+
+Memory accesses
+~~~~~~~~~~~~~~~
+
+Every candidate makes the same number of accesses to each memory, whatever the
+traffic. A read is a read enable at a rising edge of the macro clock (on the
+single-port SRAMs, the chip enable with the write enable low), and a write is a
+write enable at a rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Reads at ``LANES = 6``
+     - Reads at ``LANES = 3``
+     - Writes
+   * - ``u_layer_bank`` 0
+     - 18
+     - 36
+     - 8
+   * - ``u_layer_bank`` 1
+     - 36
+     - 72
+     - 8
+   * - ``u_layer_bank`` 2
+     - 54
+     - 108
+     - 8
+   * - ``u_layer_bank`` 3
+     - 54
+     - 108
+     - 8
+   * - ``u_layer_bank`` 4
+     - 36
+     - 72
+     - 8
+   * - ``u_layer_bank`` 5
+     - 18
+     - 36
+     - 8
+   * - ``u_weight_ram``
+     - 648
+     - 1,296
+     - 0
+   * - ``u_feature_buf``
+     - 18
+     - 18
+     - 18
+   * - ``u_dense_ram``
+     - 144
+     - 144
+     - 0
+
+Each of the 48 beats is written once into the bank of its layer. Each of the
+24 output groups (depth ``z``, row ``y``) reads three rows of each of the
+layers ``z`` to ``z + 2`` and one weight word per tap, and at three lanes every
+group runs twice. Layer ``l`` is therefore read by the six groups of each depth
+from max(0, ``l`` - 2) to min(3, ``l``). The 144 features are written as 18
+words into the candidate's half of the feature buffer. The dense head reads
+each of these words once and one ``DENSE_RAM`` word per feature.
+
+The accesses of a candidate fall in three windows, counted in ``core_clk``
+cycles from the rising edge that takes a beat.
+
+- Bank writes run from 2 cycles after beat 0 to 2 cycles after beat 47, since
+  each beat is written 2 cycles after it is taken.
+- Bank and weight reads take one run of 648 cycles (1,296 at three lanes),
+  with a weight read in every cycle. The run starts 4 cycles after beat 47 is
+  taken, or in the cycle after the previous candidate's run if that is later.
+- Feature buffer and ``DENSE_RAM`` accesses come after both the previous
+  candidate's ``score_valid`` and the start of the candidate's own run, and
+  before its own ``score_valid``.
+
+Outside these windows the layer banks and the feature buffer are not accessed.
+A candidate lost in a core reset has no defined count.
+
+Register port accesses are not part of the table. A performed read of either
+half of a memory word is one read, and a committed word is one write. A low
+half, a refused access and an access in test mode reach no memory. The port
+reaches ``WEIGHT_RAM`` and ``DENSE_RAM`` only while the block is not busy, so
+none of its accesses falls in a candidate's window.
 
 Register port
 -------------
@@ -318,9 +399,9 @@ Busy and refusals
 
 The block is busy from the edge that takes beat 0 of a candidate until the
 ``score_valid`` of the last candidate in the block. ``STATUS.busy`` shows it.
-Both memories are single-port and read by the engine every cycle while it is
-busy, and the datapath registers feed it, so the register port refuses some
-accesses then.
+Both memories are single-port and read by the engine while it is busy (see
+Memory accesses), and the datapath registers feed it, so the register port
+refuses some accesses then.
 
 .. list-table::
    :header-rows: 1

@@ -207,6 +207,211 @@ module megrim_tag_tb;
     endcase
   endfunction
 
+  // MEMORY ACCESS COUNTS
+  // The macro models count their accesses. Each candidate's are checked in
+  // three windows, placed from the port events: input (bank writes), array
+  // (bank and weight reads) and output (feature buffer and dense memory, up
+  // to its score).
+  localparam int MEMORIES       = 9;
+  localparam int WEIGHT_MEMORY  = 6;
+  localparam int DENSE_MEMORY   = 8;
+  localparam int INPUT_WINDOW   = 0;
+  localparam int ARRAY_WINDOW   = 1;
+  localparam int OUTPUT_WINDOW  = 2;
+
+  string memory_name [MEMORIES] = '{"u_layer_bank 0", "u_layer_bank 1", "u_layer_bank 2", "u_layer_bank 3",
+                                    "u_layer_bank 4", "u_layer_bank 5", "u_weight_ram", "u_feature_buf",
+                                    "u_dense_ram"};
+  string access_kind [2]        = '{"reads", "writes"};
+  string memory_path [MEMORIES] = '{"g_bank[0]", "g_bank[1]", "g_bank[2]", "g_bank[3]", "g_bank[4]",
+                                    "g_bank[5]", "u_weight_ram", "u_feature_buf", "u_dense_ram"};
+  int    memory_macro [MEMORIES] = '{0, 0, 0, 0, 0, 0, 1, 0, 2};   // register file, 128 or 256 words
+  int    reads_six [MEMORIES]    = '{18, 36, 54, 54, 36, 18, 648, 18, 144};
+  int    reads_three [MEMORIES]  = '{36, 72, 108, 108, 72, 36, 1296, 18, 144};
+  int    writes_each [MEMORIES]  = '{8, 8, 8, 8, 8, 8, 0, 18, 0};
+
+  int          memory_index [MEMORIES];
+  bit          memories_found = 1'b0;
+  int unsigned count_mark [MEMORIES][2];
+  bit          counting = 1'b0;
+  bit          window_open [3] = '{1'b0, 1'b0, 1'b0};
+  int          windows_checked [3] = '{0, 0, 0};
+  longint      window_edges [2][$];     // input and array windows, opening and closing cycles
+  longint      array_free = 0;
+  bit          score_pending = 1'b0;
+  event        count_due;
+  int          array_started = 0;
+  int          output_closed = 0;
+
+  function automatic bit path_contains(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int window_of(int memory, bit write);
+    if (memory < 6) return write ? INPUT_WINDOW : ARRAY_WINDOW;
+    return (memory == WEIGHT_MEMORY) ? ARRAY_WINDOW : OUTPUT_WINDOW;
+  endfunction
+
+  function automatic int per_candidate(int memory, bit write);
+    if (write) return writes_each[memory];
+    return (lanes == 3) ? reads_three[memory] : reads_six[memory];
+  endfunction
+
+  function automatic int unsigned access_count(int memory, bit write);
+    int index = memory_index[memory];
+    case (memory_macro[memory])
+      0: return write ? fakeregfile_64x64_counts::writes[index] : fakeregfile_64x64_counts::reads[index];
+      1: return write ? fakeram7_128x64_counts::writes[index] : fakeram7_128x64_counts::reads[index];
+      default: return write ? fakeram_256x64_counts::writes[index] : fakeram_256x64_counts::reads[index];
+    endcase
+  endfunction
+
+  // Each memory is found by its instance path, in the RTL and in a netlist.
+  task automatic find_memories();
+    int    instances [3];
+    int    found;
+    string path;
+    instances = '{fakeregfile_64x64_counts::instances, fakeram7_128x64_counts::instances,
+                  fakeram_256x64_counts::instances};
+    if (instances[0] != 7 || instances[1] != 1 || instances[2] != 1)
+      fail($sformatf("memory counts: %0d register files and %0d + %0d SRAMs, expected 7 and 1 + 1",
+                     instances[0], instances[1], instances[2]));
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      found = 0;
+      for (int i = 0; i < instances[memory_macro[memory]]; i++) begin
+        case (memory_macro[memory])
+          0: path = fakeregfile_64x64_counts::path[i];
+          1: path = fakeram7_128x64_counts::path[i];
+          default: path = fakeram_256x64_counts::path[i];
+        endcase
+        if (path_contains(path, memory_path[memory])) begin
+          memory_index[memory] = i;
+          found++;
+        end
+      end
+      if (found != 1) fail($sformatf("memory counts: %0d macro models in %s", found, memory_path[memory]));
+    end
+    memories_found = 1'b1;
+  endtask
+
+  // Check the accesses since the last edge of one kind of window, for a
+  // candidate or for the gap before the next. In a gap the banks and the
+  // feature buffer are never accessed. The weight and dense memories are not
+  // checked there, because the register port reaches them while the block is
+  // idle.
+  task automatic count_since_edge(int window);
+    int unsigned now;
+    int unsigned delta;
+    int          expected;
+    for (int memory = 0; memory < MEMORIES; memory++)
+      for (int write = 0; write < 2; write++)
+        if (window_of(memory, write[0]) == window) begin
+          now = access_count(memory, write[0]);
+          delta = now - count_mark[memory][write];
+          count_mark[memory][write] = now;
+          if (window_open[window]) expected = per_candidate(memory, write[0]);
+          else if (memory == WEIGHT_MEMORY || memory == DENSE_MEMORY) continue;
+          else expected = 0;
+          if (delta != expected) begin
+            if (window_open[window])
+              fail($sformatf("candidate %0d: %0d %s of %s, expected %0d", windows_checked[window], delta,
+                             access_kind[write], memory_name[memory], expected));
+            else
+              fail($sformatf("%0d %s of %s between candidates", delta, access_kind[write], memory_name[memory]));
+          end
+        end
+  endtask
+
+  task automatic count_edge(int window);
+    count_since_edge(window);
+    if (window_open[window]) windows_checked[window]++;
+    window_open[window] = !window_open[window];
+  endtask
+
+  task automatic count_restart();
+    if (!memories_found) find_memories();
+    for (int memory = 0; memory < MEMORIES; memory++)
+      for (int write = 0; write < 2; write++) count_mark[memory][write] = access_count(memory, write[0]);
+    window_edges[INPUT_WINDOW].delete();
+    window_edges[ARRAY_WINDOW].delete();
+    window_open = '{1'b0, 1'b0, 1'b0};
+    array_free = 0;
+    array_started = 0;
+    output_closed = 0;
+    counting = 1'b1;
+  endtask
+
+  function automatic bit edge_due(int window);
+    return window_edges[window].size() != 0 && window_edges[window][0] <= core_cycle;
+  endfunction
+
+  // Called at every negative edge. A core reset drops the open windows, and
+  // counting starts afresh when it ends. The checks run in their own process,
+  // woken only when there is work, because Verilator would otherwise set up
+  // their message strings at every edge.
+  task automatic count_cycle();
+    if (!core_rst_n) begin
+      counting = 1'b0;
+      score_pending = 1'b0;
+    end else if (core_high_cycles == 1 || edge_due(INPUT_WINDOW) || edge_due(ARRAY_WINDOW) || score_pending) begin
+      -> count_due;
+    end
+  endtask
+
+  always @(count_due) begin : count_check
+    if (core_high_cycles == 1) count_restart();
+    for (int window = INPUT_WINDOW; window <= ARRAY_WINDOW; window++)
+      while (edge_due(window)) begin
+        if (window_edges[window].pop_front() != core_cycle) fail("memory counts: window edge missed");
+        count_edge(window);
+        if (window == ARRAY_WINDOW && window_open[ARRAY_WINDOW]) begin
+          array_started++;
+          if (!window_open[OUTPUT_WINDOW]) count_edge(OUTPUT_WINDOW);
+        end
+      end
+    if (score_pending) begin
+      score_pending = 1'b0;
+      count_score();
+    end
+  end
+
+  // A beat taken at a rising edge is written to its bank two edges later.
+  // The array's first read comes four edges after the last beat, or right
+  // after the previous candidate's last read. A window opens at the negative
+  // edge before its first access and closes at the one after its last.
+  task automatic count_beat(int index);
+    longint array_start;
+    if (!counting) return;
+    if (index == 0) window_edges[INPUT_WINDOW].push_back(core_cycle + 1);
+    if (index == 47) begin
+      window_edges[INPUT_WINDOW].push_back(core_cycle + 2);
+      array_start = (core_cycle + 3 > array_free) ? core_cycle + 3 : array_free;
+      array_free = array_start + array_cycles;
+      window_edges[ARRAY_WINDOW].push_back(array_start);
+      window_edges[ARRAY_WINDOW].push_back(array_free);
+    end
+  endtask
+
+  task automatic count_score();
+    if (!counting) return;
+    if (!window_open[OUTPUT_WINDOW]) fail("memory counts: score before the candidate's array reads");
+    count_edge(OUTPUT_WINDOW);
+    output_closed++;
+    if (array_started > output_closed) count_edge(OUTPUT_WINDOW);
+  endtask
+
+  task automatic count_finish();
+    if (!counting) fail("memory counts: the run ended in core reset");
+    if (window_edges[INPUT_WINDOW].size() != 0 || window_edges[ARRAY_WINDOW].size() != 0 ||
+        window_open[INPUT_WINDOW] || window_open[ARRAY_WINDOW] || window_open[OUTPUT_WINDOW])
+      fail("memory counts: a window still open at the end");
+    for (int window = INPUT_WINDOW; window <= OUTPUT_WINDOW; window++) count_since_edge(window);
+    $display("memory counts checked for %0d, %0d and %0d candidate windows", windows_checked[INPUT_WINDOW],
+             windows_checked[ARRAY_WINDOW], windows_checked[OUTPUT_WINDOW]);
+  endtask
+
   always @(negedge core_clk) begin : core_side
     bit      taken;
     expect_t head;
@@ -226,6 +431,7 @@ module megrim_tag_tb;
 
     // Beats
     if (taken) begin
+      count_beat(beat);
       if (beat == 0) begin
         if (started == 0) first_start_at = core_cycle;
         started++;
@@ -261,6 +467,7 @@ module megrim_tag_tb;
           fail($sformatf("score %h with no candidate outstanding", score_data));
         end else begin
           head = expect_queue.pop_front();
+          score_pending = 1'b1;
           if (score_data !== head.word)
             fail($sformatf("score %0d: score_data %h, expected %h", scored, score_data, head.word));
           latency = int'(core_cycle - head.taken_at);
@@ -311,6 +518,8 @@ module megrim_tag_tb;
     ready_seen = (cand_ready === 1'b1);
     valid_seen = (score_valid === 1'b1);
     score_seen = score_data;
+
+    count_cycle();
 
     // Next beat
     if (gap > 0) gap--;
@@ -1170,6 +1379,7 @@ module megrim_tag_tb;
       default: fail({"unknown test ", test});
     endcase
     wait_scored();
+    count_finish();
     if (!failed) $display("BENCH PASS");
     $finish;
   end
