@@ -164,7 +164,9 @@ Clocks
 ------
 
 ``core_clk`` runs at 1,122 MHz (0.891 ns) and ``cfg_clk`` at 100 MHz in the
-functional mode. Both run at 100 MHz in the shift mode. Each is buffered inside
+functional mode. In the shift mode both run at 100 MHz and in phase, and the
+shift SDC times them as one clock, ``shift_clk``, so the chip's test clocking
+must keep their rising edges together at the pins. Each is buffered inside
 from its pin, and the block was closed with 27 ps setup and 8 ps hold
 uncertainty and 5% OCV derating (10% on the SRAMs).
 
@@ -255,9 +257,9 @@ register near the mean arrival (``-reference_pin``, ``u_pool/pair_q[461]`` for
      - ``cfg_clk``
      - 0 / 5.0 ns
      - 0 / 5.0 ns
-   * - every port (``scan_en`` against both clocks)
+   * - every port but the resets, ``scan_en`` included
      - shift
-     - both
+     - ``shift_clk``
      - 0 / 4.0 ns
      - 0 / 4.0 ns
    * - ``core_rst_n``, ``cfg_rst_n``
@@ -296,8 +298,10 @@ Scan
 ----
 
 The block has full scan in 8 chains (``build/flow/reports/scan_chains.txt``,
-``signoff_5``). In the shift mode ``scan_en`` and ``test_mode`` are 1 and both
-clocks run at 100 MHz from their own ports (the interface note, Modes). While
+``signoff_5``). In the shift mode ``test_mode`` is 1 and both clocks run at
+100 MHz and in phase from their own ports (the interface note, Modes).
+``scan_en`` is 1 while the chains shift and is timed as a port of that mode, so
+the tester may change it between shift and capture under the 4.0 ns budget. While
 ``test_mode`` is 1 the enables and the clocks of all nine memories are held
 off, so a shift never writes a memory.
 

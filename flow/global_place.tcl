@@ -48,16 +48,22 @@ set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 # members' spread is scaled into the region, and detailed placement
 # legalizes them inside it.
 set micron [expr {double([$block getDbUnitsPerMicron])}]
-set port_members {}
+# The members are kept in name order. Sorting the handles themselves would
+# follow their addresses, and the group's order with them.
+set members {}
 foreach inst [all_registers -clock cfg_clk -cells] {
-    lappend port_members [sta::sta_to_db_inst $inst]
+    set member [sta::sta_to_db_inst $inst]
+    dict set members [$member getName] $member
 }
 foreach inst [$block getInsts] {
     if {[string match u_cdc_handshake/* [$inst getName]]} {
-        lappend port_members $inst
+        dict set members [$inst getName] $inst
     }
 }
-set port_members [lsort -unique $port_members]
+set port_members {}
+foreach name [lsort [dict keys $members]] {
+    lappend port_members [dict get $members $name]
+}
 set port_area 0.0
 foreach inst $port_members {
     set master [$inst getMaster]

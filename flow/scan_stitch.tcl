@@ -230,9 +230,16 @@ for {set chain 0} {$chain < $flow(SCAN_CHAINS)} {incr chain} {
 }
 close $stream
 
-# Tie cells and nets left without a load go.
+# Tie cells and nets left without a load go, in name order. The order of
+# removal sets which freed slots later cells take, so it must not follow the
+# handles' addresses.
 set removed 0
-foreach net [lsort -unique $dropped_nets] {
+set nets_by_name {}
+foreach net $dropped_nets {
+    dict set nets_by_name [$net getName] $net
+}
+foreach name [lsort [dict keys $nets_by_name]] {
+    set net [dict get $nets_by_name $name]
     set loads 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
