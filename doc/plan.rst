@@ -277,6 +277,12 @@ The critical paths are known before synthesis and each has a register plan.
   clock, so about 790 ps of clock-to-output and logic before derate.
 - Requantize: bias add, ReLU, shift by up to 31, round half to even and
   saturate in three stages.
+- Scan shift: the tester drives both clock pins in phase at 100 MHz, so the
+  shift mode has one clock on both trees, and ``scan_en`` is a timed port of
+  that mode under its 4.0 ns budget. Two asynchronous clocks would need the
+  enable bounded into the other clock's flops within one core period, which a
+  4.0 ns budget can't meet. The paths between the two trees then have hold
+  checks, which the flow repairs in its own view as well.
 
 We close first with a free choice of Vt, then recover to at most 35% SLVT and
 at least 30% RVT of cells by slack-driven swaps on the routed database. Leakage
