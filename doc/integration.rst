@@ -8,9 +8,10 @@ views in ``build/handoff/``, lists each with its size, sha256 and the commit
 that built it in ``MANIFEST.txt``, and reads every view back with the tool that
 consumes it (``readback.txt``). ``make signoff`` builds the folder as well.
 
-Figures are from run ``signoff_5`` (commit a620335, ``runs/signoff_5.rst``)
-unless a row names another source. The read-back results are from ``make
-handoff`` on the ``signoff_5`` database with the constraints of commit 296c288.
+These notes go with release 1.0, commit bf40dc8. Figures are from run
+``signoff_6`` of that commit (``runs/signoff_6.rst``) unless a row names
+another source, and the read-back results are from ``make handoff`` in that
+run.
 
 Views
 -----
@@ -139,7 +140,7 @@ Static IR drop
    :header-rows: 1
 
    * - Rail
-     - Drop in the block (``signoff_5``)
+     - Drop in the block (``signoff_6``)
      - Specification, per rail
      - Left for the chip's grid at 0.7 V
    * - ``VDD``
@@ -154,7 +155,7 @@ Static IR drop
 The block's figure takes its M9 straps as ideal supplies, and the drop of the
 chip's grid up to the straps adds to it. If the chip holds each rail to the same
 2% from its own supply to the cells, its grid has only the remainder in the last
-column, with all 24 copies drawing at once (71.5 mA per copy at 50.06 mW and
+column, with all 24 copies drawing at once (71.3 mA per copy at 49.92 mW and
 0.7 V). The block's analysis took 2 mW per SRAM as the specification gives
 for the grid. The workload puts 24.2 mW into the nine SRAMs, 2.7 mW each on
 average, so the SRAMs' share of the block's own drop may be larger than
@@ -181,47 +182,48 @@ uncertainty and 5% OCV derating (10% on the SRAMs).
      - Liberty ``min_clock_tree_path``, rise / fall
    * - ``core_clk``
      - SS
-     - 284.3 / 331.8 / 358.4
-     - 246.1 / 286.2 / 307.9
-     - 292.0 / 310.6
-     - 168.1 / 176.5
+     - 292.7 / 339.4 / 364.7
+     - 253.8 / 293.2 / 314.1
+     - 292.1 / 311.7
+     - 168.0 / 176.5
    * - ``core_clk``
      - FF
-     - 161.2 / 187.1 / 204.7
-     - 140.6 / 162.6 / 178.0
-     - 175.7 / 183.3
-     - 94.8 / 94.6
+     - 165.4 / 190.5 / 209.3
+     - 144.4 / 165.6 / 183.1
+     - 178.1 / 184.8
+     - 95.1 / 94.9
    * - ``cfg_clk``
      - SS
-     - 183.3 / 190.2 / 196.8
-     - 160.5 / 164.8 / 168.9
-     - 138.3 / 150.7
-     - 121.3 / 141.7
+     - 185.2 / 191.5 / 197.9
+     - 162.2 / 166.0 / 169.9
+     - 137.1 / 149.3
+     - 121.3 / 139.8
    * - ``cfg_clk``
      - FF
-     - 100.9 / 103.8 / 106.5
-     - 88.9 / 90.7 / 92.4
-     - 83.0 / 84.7
-     - 75.4 / 78.0
+     - 102.0 / 104.1 / 106.2
+     - 89.8 / 90.9 / 92.0
+     - 81.2 / 82.7
+     - 75.3 / 76.9
 
 The flop figures come from ``clock_skew_ss.txt`` and ``clock_skew_ff.txt`` of
-``signoff_5``, one corner per session, with the SDC's port driver and
-derating. The nine SRAM clock pins of ``core_clk`` are earlier, 233.6 to
-303.5 ps late at SS. The Liberty arcs are what chip-level STA sees. They were
-written without the port driver and lie below the flop arrivals, by 40 ps
-(``core_clk``) and 52 ps (``cfg_clk``) against the late mean at SS. We have not
+``signoff_6``, one corner per session, with the SDC's port driver and
+derating. The nine SRAM clock pins of ``core_clk`` are earlier, 240.2 to
+312.4 ps late at SS. The Liberty arcs are what chip-level STA sees. They were
+written without the port driver and lie below the flop arrivals, by 47 ps
+(``core_clk``) and 54 ps (``cfg_clk``) against the late mean at SS. We have not
 reconciled the two.
 
 Port budgets
 ------------
 
 The budgets below are the specification's limits
-(``signoff/megrim_tag.limits.toml``) as the SDCs of commit 296c288 set them. An
+(``signoff/megrim_tag.limits.toml``) as the SDCs of commit bf40dc8 set them. An
 input budget is the time after the clock edge, as it arrives at the block's
 registers, within which the chip brings the input to the pin. An output budget
 is the time the chip may take after the pin. The SDCs take that edge at one
-register near the mean arrival (``-reference_pin``, ``u_pool/pair_q[461]`` for
-``core_clk`` and ``u_cdc_handshake/hold_wdata[7]`` for ``cfg_clk``).
+register near the mean arrival (``-reference_pin``, ``u_pool/pair_q[31]`` for
+``core_clk``, ``u_cdc_handshake/hold_wdata[19]`` for ``cfg_clk`` and
+``u_dense/acc_q[4][3]`` for ``shift_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +300,7 @@ Scan
 ----
 
 The block has full scan in 8 chains (``build/flow/reports/scan_chains.txt``,
-``signoff_5``). In the shift mode ``test_mode`` is 1 and both clocks run at
+``signoff_6``). In the shift mode ``test_mode`` is 1 and both clocks run at
 100 MHz and in phase from their own ports (the interface note, Modes).
 ``scan_en`` is 1 while the chains shift and is timed as a port of that mode, so
 the tester may change it between shift and capture under the 4.0 ns budget. While
@@ -339,17 +341,18 @@ Power
      - Value
      - Source
    * - Power on the workload
-     - 50.06 mW
-     - ``signoff_5``
+     - 49.92 mW
+     - ``signoff_6``
    * - of which in the SRAMs
      - 24.2 mW
-     - ``signoff_5``
+     - ``signoff_6``
    * - TT leakage after Vt recovery
-     - 1.2574 mW, of which 1.1601 mW in the SRAMs
-     - ``make vt-report``, ``signoff_5``
+     - 1.2448 mW on the workload's activity, 1.2387 mW with none, of which
+       1.1601 mW in the SRAMs
+     - ``make vt-report``, ``signoff_6``
    * - 24 copies on the workload
-     - 1.20 W, about 1.72 A at 0.7 V
-     - derived from ``signoff_5``
+     - 1.20 W, about 1.71 A at 0.7 V
+     - derived from ``signoff_6``
 
 Estimates from typical SRAM views
 ---------------------------------
@@ -359,7 +362,7 @@ following therefore rest on estimates:
 
 - every timing arc of the Liberty views through an SRAM, and the setup and hold
   figures of paths through the SRAMs, which carry 10% derating either way,
-- the 24.2 mW of SRAM power and its share of the 50.06 mW,
+- the 24.2 mW of SRAM power and its share of the 49.92 mW,
 - the IR drop, which took 2 mW per SRAM,
 - the SRAM layout, which is empty in the GDS and given only by the kit's LEF.
 
@@ -392,7 +395,8 @@ Read-back
    * - ``megrim_tag_func.sdc``, ``megrim_tag_shift.sdc``
      - OpenSTA, on the netlist
      - no ``source`` or project procedure, every query finds its object, no
-       messages, ``check_setup`` clean
+       messages, ``check_setup`` clean (in shift, apart from the memory-fed
+       endpoints below)
    * - ``megrim_tag.lef``
      - OpenROAD, beside ``final.def``
      - size and origin as the die, pin names, directions, and the layer and
@@ -401,12 +405,13 @@ Read-back
      - KLayout
      - one top cell, extent as the die, pin labels as the DEF's pins
 
-Every view passed except ``megrim_tag_shift.sdc``. There ``check_setup`` finds
-192 unconstrained endpoints, the D pins of the flops that take the read data of
-the weight RAM (``u_broadcast/weight``), the dense RAM (``u_dense/dense_word``)
-and the feature buffer (``u_dense/feature_word_q``). In shift mode
-``test_mode`` stops the clocks of those memories, so their read data has no
-launching clock.
+Every view passed. In ``megrim_tag_shift.sdc`` ``check_setup`` finds 192
+unconstrained endpoints, the D pins of the flops that take the read data of the
+weight RAM (``u_broadcast/weight``), the dense RAM (``u_dense/dense_word``) and
+the feature buffer (``u_dense/feature_word_q``). In shift mode ``test_mode``
+stops the clocks of those memories, so their read data has no launching clock.
+The read-back traces the fan-in of each such endpoint and accepts it only when
+it reaches memory outputs alone.
 
 The Liberty pins ``VDD`` and ``VSS`` are plain inputs of zero capacitance, not
 supply pins, and the netlist has no supply ports. A chip netlist that leaves

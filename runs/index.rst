@@ -110,3 +110,43 @@ signoff run, written by ``signoff run --record``.
      - 0
      - 7,893.8
      - ``signoff_5.rst``
+   * - repeat_1, one-clock shift trial
+     - a2b5bc4
+     - clean checkout, whole signoff run, SIGNOFF PASS (lock not judged)
+     - +21.3
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 7,891.4
+     - ``repeat_1.rst``
+   * - repeat_1
+     - bf40dc8
+     - second build to the GDS, equal DEF checksums at every stage
+     - +27.8 (extracted)
+     - 0
+     - +9.5 (FF, extracted, before recovery)
+     - 0
+     - 0 router
+     - 7,890.3
+     - ``repeat_1.rst``
+   * - signoff_6
+     - bf40dc8
+     - one make signoff beside the locked limits, SIGNOFF PASS
+     - +27.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 7,890.3
+     - ``signoff_6.rst``
+   * - release_1
+     - bf40dc8
+     - ``signoff run --release`` on the ``signoff_6`` database
+     - +27.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 7,890.3
+     - ``release_1.rst``
