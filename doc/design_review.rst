@@ -157,7 +157,9 @@ These findings came from reading the records of the first passing run
        signed-off figures could not be rebuilt from their commit.
      - medium
      - ``optimize_mirroring`` orders nets of equal length by address and is no
-       longer run. Each stage leaves the checksum of its DEF.
+       longer run. The flow's own scripts order the port group and the removal
+       of dead ties by name, not by handle. Each stage leaves the checksum of
+       its DEF.
      - runs ``repeat_1`` and ``signoff_6`` (equal checksums stage by stage)
    * - 17
      - The only path table on record was from placement, so what limits the
