@@ -71,8 +71,10 @@ Changes since signoff_5
 The shift setup figure is larger because the port crossing is no longer a
 891 ps bound in that mode. The limiting shift path is now the reset bound.
 Recovery stepped 15,958 cells, against 10,994 in ``signoff_5``. The clock slew
-rose to 52.5 ps at ``u_pool/pair_q[372]`` (TT), within the 60 ps limit. We have
-not traced that rise to a cause.
+rose to 52.5 ps at ``u_pool/pair_q[372]`` (TT), within the 60 ps limit. That pin
+hangs on the same leaf buffer in both runs (``clkbuf_leaf_101_core_clk_regs``,
+a BUFx8 with 20 sinks) and reads 62.5 ps at SS against 40.5 ps before, from
+the flow's own extraction. We have not traced why that leaf net got slower.
 
 Worst paths
 -----------
