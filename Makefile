@@ -75,6 +75,7 @@ $(BUILD)/finish.sum: flow/finish.tcl $(COMMON) $(BUILD)/recovered.odb
 $(BUILD)/gds.sum: flow/stream_gds.py $(BUILD)/settings.tcl $(BUILD)/final.odb
 $(BUILD)/extract_ss.sum $(BUILD)/extract_ff.sum: flow/extract.tcl $(COMMON) $(BUILD)/final.odb
 $(BUILD)/views_ss.sum $(BUILD)/views_ff.sum: flow/views.tcl $(COMMON) $(BUILD)/final.odb
+$(BUILD)/abstract.sum: flow/abstract.tcl $(COMMON) $(BUILD)/final.odb
 $(BUILD)/final_picture.sum: flow/final_picture.tcl flow/picture.py $(BUILD)/settings.tcl $(BUILD)/final.odb
 $(BUILD)/timing.sum: flow/report_timing.tcl $(COMMON) $(BUILD)/placed.odb
 $(BUILD)/congestion.sum: flow/report_congestion.tcl $(BUILD)/settings.tcl $(BUILD)/placed.odb
@@ -127,7 +128,7 @@ eco: $(BUILD)/eco.odb
 recover: $(BUILD)/recovered.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/views/megrim_tag_ss.lib $(BUILD)/views/megrim_tag_ff.lib
+views: $(BUILD)/views/megrim_tag_ss.lib $(BUILD)/views/megrim_tag_ff.lib $(BUILD)/views/megrim_tag.lef
 final_picture: $(REPORTS)/final.png
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
@@ -189,6 +190,9 @@ $(BUILD)/views/megrim_tag_%.spef: $(BUILD)/extract_%.sum
 $(BUILD)/views/megrim_tag_%.lib: $(BUILD)/views_%.sum $(BUILD)/views/megrim_tag_%.spef
 	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log; test $${PIPESTATUS[0]} -eq 0
 
+$(BUILD)/views/megrim_tag.lef: $(BUILD)/abstract.sum
+	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/abstract.log; test $${PIPESTATUS[0]} -eq 0
+
 # HAND-OFF FOLDER
 # The views are copied, not linked, since the flow rewrites its files in
 # place and a link would change a view behind its manifest. The read-back
@@ -208,9 +212,8 @@ $(HANDOFF)/megrim_tag.gds: $(BUILD)/final.gds
 $(HANDOFF)/megrim_tag.v: $(BUILD)/final.odb
 	$(call handoff_copy,$(BUILD)/final.v)
 
-# The abstract is written in the SS session.
-$(HANDOFF)/megrim_tag.lef: $(BUILD)/views/megrim_tag_ss.lib
-	$(call handoff_copy,$(BUILD)/views/megrim_tag.lef)
+$(HANDOFF)/megrim_tag.lef: $(BUILD)/views/megrim_tag.lef
+	$(call handoff_copy,$<)
 
 $(addprefix $(HANDOFF)/megrim_tag_,ss.lib ff.lib ss.spef ff.spef): $(HANDOFF)/%: $(BUILD)/views/%
 	$(call handoff_copy,$<)
@@ -265,3 +268,4 @@ clean_flow:
 
 include tests.mk
 include own.mk
+include trial.mk liberty.mk scan.mk

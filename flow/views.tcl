@@ -20,8 +20,5 @@ read_constraints $flow(SDC_FILE)
 rename ::set_driving_cell {}
 rename ::kept_set_driving_cell ::set_driving_cell
 
-# TIMING MODEL AND ABSTRACT
+# TIMING MODEL
 write_timing_model -library_name megrim_tag_$corner -cell_name megrim_tag $build/views/megrim_tag_$corner.lib
-if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/megrim_tag.lef
-}
