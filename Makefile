@@ -268,4 +268,4 @@ clean_flow:
 
 include tests.mk
 include own.mk
-include trial.mk liberty.mk scan.mk
+include trial.mk liberty.mk scan.mk slew.mk
