@@ -200,7 +200,7 @@ $(BUILD)/views/megrim_tag.lef: $(BUILD)/abstract.sum
 HANDOFF       = build/handoff
 HANDOFF_LOGS  = $(BUILD)/handoff_logs
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/megrim_tag,.gds .lef _ss.lib _ff.lib .v \
-	_ss.spef _ff.spef _func.sdc _shift.sdc)
+	_ss.spef _ff.spef _func.sdc _shift.sdc _scan.def .chains)
 handoff_copy  = mkdir -p $(HANDOFF) && cp $(1) $@.new && mv $@.new $@
 
 handoff: $(HANDOFF)/MANIFEST.txt
@@ -215,7 +215,7 @@ $(HANDOFF)/megrim_tag.v: $(BUILD)/final.odb
 $(HANDOFF)/megrim_tag.lef: $(BUILD)/views/megrim_tag.lef
 	$(call handoff_copy,$<)
 
-$(addprefix $(HANDOFF)/megrim_tag_,ss.lib ff.lib ss.spef ff.spef): $(HANDOFF)/%: $(BUILD)/views/%
+$(addprefix $(HANDOFF)/megrim_tag,_ss.lib _ff.lib _ss.spef _ff.spef _scan.def .chains): $(HANDOFF)/%: $(BUILD)/views/%
 	$(call handoff_copy,$<)
 
 $(HANDOFF)/megrim_tag_%.sdc: constraints/megrim_tag_%.sdc flow/handoff_sdc.tcl flow/common.tcl \

@@ -25,6 +25,8 @@ views=(
     "megrim_tag_ff.spef|parasitics (SPEF)|ff"
     "megrim_tag_func.sdc|constraints (SDC)|func"
     "megrim_tag_shift.sdc|constraints (SDC)|shift"
+    "megrim_tag_scan.def|scan chains (DEF)|shift"
+    "megrim_tag.chains|scan chains (table)|shift"
 )
 names=" MANIFEST.txt MANIFEST.txt.new readback.txt readback.txt.new "
 for view in "${views[@]}"; do

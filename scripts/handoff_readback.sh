@@ -20,8 +20,9 @@ declare -A expected=(
     [shift]="megrim_tag_shift.sdc"
     [lef]="megrim_tag.lef"
     [gds]="megrim_tag.gds"
+    [scan]="megrim_tag.chains megrim_tag_scan.def"
 )
-order="manifest ss ff func shift lef gds"
+order="manifest ss ff func shift lef gds scan"
 run() {
     local session=$1
     shift
@@ -31,6 +32,7 @@ run() {
 
 # MANIFEST
 # Every listed file must still have its size and sum.
+views=$(grep -c '^    "megrim_tag' "$scripts/handoff_manifest.sh")
 check_manifest() {
     local manifest=$handoff/MANIFEST.txt count=0 name size sum
     [ -s "$manifest" ] || { echo "FAIL handoff: MANIFEST.txt: missing"; return 1; }
@@ -42,7 +44,7 @@ check_manifest() {
             || { echo "FAIL handoff: MANIFEST.txt: $name does not match its sha256"; return 1; }
         count=$((count + 1))
     done < <(awk '/^megrim_tag/ {print $1, $(NF-1), $NF}' "$manifest")
-    [ "$count" -eq 9 ] || { echo "FAIL handoff: MANIFEST.txt: $count views listed, not 9"; return 1; }
+    [ "$count" -eq "$views" ] || { echo "FAIL handoff: MANIFEST.txt: $count views listed, not $views"; return 1; }
     echo "PASS MANIFEST.txt: $count views with the listed sizes and sha256, $(grep -m1 '^commit' "$manifest")"
 }
 
@@ -54,6 +56,7 @@ wait
 MODE=shift run shift sta -no_init -no_splash -exit "$scripts/handoff_readback.tcl" &
 run lef openroad -no_init -no_splash -exit -threads 1 "$scripts/handoff_lef.tcl" &
 run gds "${PYTHON_EXE:-python3}" "$scripts/handoff_gds.py" "$handoff/megrim_tag.gds" "$build/final.def" &
+run scan python3 "$scripts/handoff_scan.py" "$handoff" &
 wait
 
 # REPORT
