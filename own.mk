@@ -88,5 +88,9 @@ utilization:
 
 # SELF-TEST
 # Runs each check on a broken input and passes only if every one of them fails.
+# The hand-off checks have self-tests of their own, which need the views built.
 own-selftest:
-	scripts/own_selftest.sh "$(SCAN_NETLIST)" "$(SCAN_CHAIN_REPORT)" $(RTL)
+	status=0; \
+	  scripts/own_selftest.sh "$(SCAN_NETLIST)" "$(SCAN_CHAIN_REPORT)" $(RTL) || status=1; \
+	  $(MAKE) -k trial-selftest scan-selftest clock-slew-selftest liberty-selftest || status=1; \
+	  exit $$status
