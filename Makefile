@@ -46,7 +46,7 @@ COMMON = flow/common.tcl $(BUILD)/settings.tcl flow/megrim_tag_flow.sdc \
 
 .PHONY: all synth floorplan pdn scan global_place scan_stitch repair detail_place \
 	cts global_route detail_route eco recover finish gds views final_picture \
-	timing congestion picture check_floorplan handoff paths clean_flow FORCE
+	timing congestion picture check_floorplan handoff views-update paths clean_flow FORCE
 
 all: timing congestion picture check_floorplan
 
@@ -128,7 +128,8 @@ eco: $(BUILD)/eco.odb
 recover: $(BUILD)/recovered.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/views/megrim_tag_ss.lib $(BUILD)/views/megrim_tag_ff.lib $(BUILD)/views/megrim_tag.lef
+views: $(BUILD)/views/megrim_tag_ss.lib $(BUILD)/views/megrim_tag_ff.lib $(BUILD)/views/megrim_tag.lef \
+	$(BUILD)/views/megrim_tag_shift_ss.lib $(BUILD)/views/megrim_tag_shift_ff.lib
 final_picture: $(REPORTS)/final.png
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
@@ -199,8 +200,8 @@ $(BUILD)/views/megrim_tag.lef: $(BUILD)/abstract.sum
 # runs every time.
 HANDOFF       = build/handoff
 HANDOFF_LOGS  = $(BUILD)/handoff_logs
-HANDOFF_VIEWS = $(addprefix $(HANDOFF)/megrim_tag,.gds .lef _ss.lib _ff.lib .v \
-	_ss.spef _ff.spef _func.sdc _shift.sdc _scan.def .chains)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/megrim_tag,.gds .lef _ss.lib _ff.lib _shift_ss.lib \
+	_shift_ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc _scan.def .chains)
 handoff_copy  = mkdir -p $(HANDOFF) && cp $(1) $@.new && mv $@.new $@
 
 handoff: $(HANDOFF)/MANIFEST.txt
@@ -215,7 +216,8 @@ $(HANDOFF)/megrim_tag.v: $(BUILD)/final.odb
 $(HANDOFF)/megrim_tag.lef: $(BUILD)/views/megrim_tag.lef
 	$(call handoff_copy,$<)
 
-$(addprefix $(HANDOFF)/megrim_tag,_ss.lib _ff.lib _ss.spef _ff.spef _scan.def .chains): $(HANDOFF)/%: $(BUILD)/views/%
+$(addprefix $(HANDOFF)/megrim_tag,_ss.lib _ff.lib _shift_ss.lib _shift_ff.lib _ss.spef _ff.spef \
+		_scan.def .chains): $(HANDOFF)/%: $(BUILD)/views/%
 	$(call handoff_copy,$<)
 
 $(HANDOFF)/megrim_tag_%.sdc: constraints/megrim_tag_%.sdc flow/handoff_sdc.tcl flow/common.tcl \
@@ -228,6 +230,16 @@ $(HANDOFF)/megrim_tag_%.sdc: constraints/megrim_tag_%.sdc flow/handoff_sdc.tcl f
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.sh FORCE
 	scripts/handoff_manifest.sh $(HANDOFF) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# COMMITTED VIEWS
+# The abstract and the Liberty views are committed under views/, and signoff's
+# rebuilt check compares them with the hand-off folder. After a change that
+# moves them, copy them over with make views-update and commit them.
+COMMITTED_VIEWS = $(addprefix megrim_tag,.lef _ss.lib _ff.lib _shift_ss.lib _shift_ff.lib)
+
+views-update: $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS))
+	mkdir -p views
+	cp $^ views/
 
 $(REPORTS)/final.png: $(BUILD)/final_picture.sum
 	$(OPENROAD) flow/final_picture.tcl 2>&1 | tee $(BUILD)/final_picture.log; test $${PIPESTATUS[0]} -eq 0

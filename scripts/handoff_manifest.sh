@@ -20,6 +20,8 @@ views=(
     "megrim_tag.lef|abstract (LEF)|-"
     "megrim_tag_ss.lib|timing model (Liberty)|ss"
     "megrim_tag_ff.lib|timing model (Liberty)|ff"
+    "megrim_tag_shift_ss.lib|timing model (Liberty)|shift, ss"
+    "megrim_tag_shift_ff.lib|timing model (Liberty)|shift, ff"
     "megrim_tag.v|netlist (Verilog)|-"
     "megrim_tag_ss.spef|parasitics (SPEF)|ss"
     "megrim_tag_ff.spef|parasitics (SPEF)|ff"
@@ -41,11 +43,11 @@ done
 echo "Hand-off views of megrim_tag, written by scripts/handoff_manifest.sh"
 echo "commit $commit"
 echo
-printf "%-21s %-23s %-12s %10s  %s\n" file kind corner/mode bytes sha256
+printf "%-24s %-23s %-12s %10s  %s\n" file kind corner/mode bytes sha256
 for view in "${views[@]}"; do
     IFS='|' read -r name kind corner <<< "$view"
     [ -s "$handoff/$name" ] || fail "$name missing or empty"
     size=$(stat -L -c %s "$handoff/$name")
     sum=$(sha256sum < "$handoff/$name" | cut -d' ' -f1)
-    printf "%-21s %-23s %-12s %10d  %s\n" "$name" "$kind" "$corner" "$size" "$sum"
+    printf "%-24s %-23s %-12s %10d  %s\n" "$name" "$kind" "$corner" "$size" "$sum"
 done

@@ -14,8 +14,8 @@ export HANDOFF=$handoff FLOW_BUILD=$build READBACK_LOGS=$logs
 # minutes, and one that stops, times out or leaves out a view fails.
 declare -A expected=(
     [manifest]="MANIFEST.txt"
-    [ss]="megrim_tag.v megrim_tag_ss.spef megrim_tag_ss.lib"
-    [ff]="megrim_tag.v megrim_tag_ff.spef megrim_tag_ff.lib"
+    [ss]="megrim_tag.v megrim_tag_ss.spef megrim_tag_ss.lib megrim_tag_shift_ss.lib"
+    [ff]="megrim_tag.v megrim_tag_ff.spef megrim_tag_ff.lib megrim_tag_shift_ff.lib"
     [func]="megrim_tag_func.sdc"
     [shift]="megrim_tag_shift.sdc"
     [lef]="megrim_tag.lef"

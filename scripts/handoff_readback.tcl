@@ -62,6 +62,132 @@ proc read_netlist {libraries} {
     return [list [llength [get_ports *]] $blackboxes]
 }
 
+# LIBERTY TEXT
+# OpenSTA does not list supply pins and does not check the supply attributes,
+# so they are read from the text: the header's voltage maps, the pg_pin
+# groups and the attributes written directly in each pin and bus group.
+proc liberty_groups {text} {
+    set groups {}
+    set stack {}
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[string index $line end] eq "\{"} {
+            lappend stack [regsub -all {\s+} [string range $line 0 end-1] ""]
+            dict set groups [join $stack |] {}
+        } elseif {$line eq "\}"} {
+            set stack [lrange $stack 0 end-1]
+        } elseif {$line ne "" && [llength $stack]} {
+            dict lappend groups [join $stack |] $line
+        }
+    }
+    return $groups
+}
+
+# MODELS
+# Each view is read alone, so a message belongs to it.
+proc check_model {library corner} {
+    global handoff
+    set lib $library.lib
+    if {![file exists $handoff/$lib]} {
+        fail $lib "missing from $handoff"
+    }
+    # Both views of a corner name their cell megrim_tag, and OpenSTA warns for
+    # each arc that the second has and the first lacks. Only that warning is
+    # let through.
+    set allowed [list "^Warning 1111: cell $library/megrim_tag .* not found in cell megrim_tag_$corner/megrim_tag\\.\$"]
+    step $lib {
+        read_liberty $handoff/$lib
+    } $allowed
+    set cell [get_lib_cells -quiet $library/megrim_tag]
+    if {[llength $cell] != 1} {
+        fail $lib "no cell megrim_tag in library $library"
+    }
+    set model {}
+    foreach pin [get_lib_pins $library/megrim_tag/*] {
+        if {![$pin is_bus]} {
+            dict set model [get_name $pin] [get_property $pin direction]
+        }
+    }
+    set netlist {}
+    foreach port [get_ports *] {
+        dict set netlist [get_name $port] [get_property $port direction]
+    }
+    set extra [lsort [lmap name [dict keys $model] {expr {[dict exists $netlist $name] ? [continue] : $name}}]]
+    set missing [lsort [lmap name [dict keys $netlist] {expr {[dict exists $model $name] ? [continue] : $name}}]]
+    if {[llength $extra] || [llength $missing]} {
+        fail $lib "pins beyond the netlist's: [lrange $extra 0 9], netlist ports missing: [lrange $missing 0 9]"
+    }
+    foreach {name direction} $netlist {
+        if {[dict get $model $name] ne $direction} {
+            fail $lib "$name is [dict get $model $name] in the model and $direction in the netlist"
+        }
+    }
+    foreach clock {core_clk cfg_clk} {
+        if {![get_property [get_lib_pins $library/megrim_tag/$clock] is_clock]} {
+            fail $lib "$clock is not a clock pin"
+        }
+    }
+
+    # SUPPLIES
+    set voltage [dict get {ss 0.63 ff 0.77} $corner]
+    set text [exec cat $handoff/$lib]
+    set groups [liberty_groups $text]
+    set header [dict get $groups "library($library)"]
+    if {![regexp {^comment\s*:\s*"[^"]*written by [^"]+";} [lsearch -inline $header comment*]]} {
+        fail $lib "the library comment does not name the view's generator"
+    }
+    foreach {supply value} [list VDD $voltage VSS 0] {
+        if {![regexp "voltage_map \\($supply, (\[0-9.\]+)\\);" [lsearch -inline $header "voltage_map ($supply,*"] -> found]
+            || abs($found - $value) > 1e-6} {
+            fail $lib "no voltage_map for $supply at $value V"
+        }
+    }
+    set cell_path "library($library)|cell(\"megrim_tag\")"
+    foreach {supply kind} {VDD primary_power VSS primary_ground} {
+        set key "$cell_path|pg_pin(\"$supply\")"
+        if {![dict exists $groups $key]
+            || "voltage_name : \"$supply\";" ni [dict get $groups $key]
+            || "pg_type : $kind;" ni [dict get $groups $key]} {
+            fail $lib "no pg_pin $supply with voltage_name $supply and pg_type $kind"
+        }
+    }
+    set signals 0
+    set bits 0
+    dict for {key attributes} $groups {
+        if {![string match "$cell_path|*" $key] || ![regexp {\|(pin|bus)\("([^"]+)"\)$} $key -> kind name]} {
+            continue
+        }
+        incr signals
+        if {$kind eq "pin"} {
+            incr bits
+        }
+        if {"related_power_pin : \"VDD\";" ni $attributes || "related_ground_pin : \"VSS\";" ni $attributes} {
+            fail $lib "$kind $name lacks related_power_pin VDD or related_ground_pin VSS"
+        }
+    }
+    if {$bits != [dict size $netlist]} {
+        fail $lib "$bits pin groups for [dict size $netlist] netlist ports"
+    }
+
+    # SCAN ARCS
+    # Only the shift view times the scan enable and the chains.
+    if {[string match *_shift_* $library]} {
+        foreach name [list scan_en {scan_in[0]} {scan_in[7]} {scan_out[0]} {scan_out[7]}] {
+            set timed 0
+            dict for {key attributes} $groups {
+                set suffix "|pin(\"$name\")|timing()"
+                if {[string range $key end-[expr {[string length $suffix] - 1}] end] eq $suffix} {
+                    set timed 1
+                }
+            }
+            if {!$timed} {
+                fail $lib "$name has no timing arc"
+            }
+        }
+    }
+    pass $lib "cell megrim_tag, [dict size $netlist] pins as the netlist's ports with their directions, clock pins core_clk and cfg_clk, pg_pins VDD and VSS at $voltage V and 0 V, related supply pins on all $signals pins and buses"
+}
+
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
 if {$corner eq "" && $mode eq ""} {
@@ -110,53 +236,10 @@ if {$corner ne ""} {
     }
     pass $spef "read on the netlist without messages, every loaded net annotated, unannotated drivers of nets without load: $unannotated"
 
-    # TIMING MODEL
-    # The model carries VDD and VSS as plain pins, which the netlist lacks.
-    set lib megrim_tag_$corner.lib
-    step $lib {
-        read_liberty $handoff/$lib
+    # TIMING MODELS
+    foreach library [list megrim_tag_$corner megrim_tag_shift_$corner] {
+        check_model $library $corner
     }
-    set cell [get_lib_cells -quiet megrim_tag_$corner/megrim_tag]
-    if {[llength $cell] != 1} {
-        fail $lib "no cell megrim_tag in library megrim_tag_$corner"
-    }
-    set model {}
-    foreach pin [get_lib_pins megrim_tag_$corner/megrim_tag/*] {
-        if {![$pin is_bus]} {
-            dict set model [get_name $pin] [get_property $pin direction]
-        }
-    }
-    set netlist {}
-    foreach port [get_ports *] {
-        dict set netlist [get_name $port] [get_property $port direction]
-    }
-    set extra {}
-    foreach name [dict keys $model] {
-        if {![dict exists $netlist $name]} {
-            lappend extra $name
-        }
-    }
-    set missing {}
-    foreach name [dict keys $netlist] {
-        if {![dict exists $model $name]} {
-            lappend missing $name
-        }
-    }
-    set extra [lsort $extra]
-    if {$extra ne {VDD VSS} || [llength $missing]} {
-        fail $lib "pins beyond the netlist's: [lrange $extra 0 9], netlist ports missing: [lrange $missing 0 9]"
-    }
-    foreach {name direction} $netlist {
-        if {[dict get $model $name] ne $direction} {
-            fail $lib "$name is [dict get $model $name] in the model and $direction in the netlist"
-        }
-    }
-    foreach clock {core_clk cfg_clk} {
-        if {![get_property [get_lib_pins megrim_tag_$corner/megrim_tag/$clock] is_clock]} {
-            fail $lib "$clock is not a clock pin"
-        }
-    }
-    pass $lib "cell megrim_tag, [dict size $netlist] pins as the netlist's ports with their directions, plus VDD and VSS, clock pins core_clk and cfg_clk"
 }
 
 if {$mode ne ""} {

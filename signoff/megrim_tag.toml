@@ -7,6 +7,15 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/megrim_tag.lef"
+built = "build/handoff/megrim_tag.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
 # MODES
 [[mode]]
 name = "func"
