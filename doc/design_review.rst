@@ -194,3 +194,75 @@ These findings came from reading the records of the first passing run
      - The Floorplan section derives the 176.04 x 111.24 um die from the
        first synthesis.
      - the floorplan check and the ``die_area_um2`` goal
+
+Review of the hand-off views
+----------------------------
+
+These findings came from reading the views and records of release 1.0 as the
+chip team that places 24 copies would read them, with no flow run for them.
+Release 1.1 fixes them without changing the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The abstract obstructed every layer over the block, the pins' own M5
+       included. A chip route to the pins ran its wires 0.048 um into the
+       obstruction, and the detailed router reported no violation.
+     - high
+     - The abstract obstructs the whole die on every layer but M5, where each
+       signal pin has a window of 0.072 um clearance open to the south edge.
+       The read-back fails a covered pin and any block shape left uncovered.
+     - ``make trial`` (two copies routed, run ``trial_1``), the LEF read-back,
+       ``trial/selftest.sh``
+   * - 22
+     - The Liberty views gave ``VDD`` and ``VSS`` as plain inputs, so a chip
+       netlist left two inputs per copy open. Their clock-to-output arcs were
+       up to 42 ps late for hold, and nothing compared them with the netlist.
+     - high
+     - Supply pins with voltage maps and related pins. The arcs are written at
+       the ``BUFx2`` transition without the SDC's port context, with an
+       earliest arc per output. ``make lib-compare`` holds every port within
+       8 ps of flat timing.
+     - ``make lib-compare``, the Liberty read-back,
+       ``scripts/liberty_selftest.sh``
+   * - 23
+     - The clock-tree arcs lay 47 and 54 ps under the mean flop arrival, which
+       looked like a misplaced register bank.
+     - low
+     - None needed in the model. The arcs are the latest and earliest register
+       arrival without derating or port driver, and the port arcs already
+       carry each register's latency. The integration notes say so.
+     - ``make lib-compare``
+   * - 24
+     - The chip's test timing had no view of the shift mode.
+     - medium
+     - Shift-mode views at SS and FF, one clock per clock port.
+     - ``make lib-compare`` in the shift mode
+   * - 25
+     - The scan chain order was only in the flow's report folder, in no form
+       that chip-level ATPG reads.
+     - medium
+     - A ``SCANCHAINS`` DEF and a chain table in the hand-off folder, read back
+       by a trace of the netlist from each ``scan_in`` to its ``scan_out``.
+     - the scan read-back, ``make scan-selftest``
+   * - 26
+     - The worst clock-pin slew rose from 34.8 to 52.5 ps at TT between two
+       runs without a known cause, and no flow report gave it at SS or FF.
+     - low
+     - Traced to one leaf net's route detour on M3 and M4. The tree is
+       unchanged, so the design stays. ``make clock-slew`` reports the worst
+       pins at SS and FF.
+     - run ``slew_1``, ``make clock-slew-selftest``
+   * - 27
+     - Nothing showed that a commit rebuilds the views it releases.
+     - medium
+     - The abstract and the Liberty views are committed under ``views/`` and
+       named under ``[[rebuilt]]``.
+     - ``signoff`` ``rebuilt``

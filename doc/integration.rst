@@ -8,10 +8,11 @@ views in ``build/handoff/``, lists each with its size, sha256 and the commit
 that built it in ``MANIFEST.txt``, and reads every view back with the tool that
 consumes it (``readback.txt``). ``make signoff`` builds the folder as well.
 
-These notes go with release 1.0, commit bf40dc8. Figures are from run
-``signoff_6`` of that commit (``runs/signoff_6.rst``) unless a row names
-another source, and the read-back results are from ``make handoff`` in that
-run.
+These notes go with release 1.1, whose design is that of release 1.0 (commit
+bf40dc8) and whose views are rebuilt from it. Figures of the design are from
+run ``signoff_6`` (``runs/signoff_6.rst``) unless a row names another source.
+The abstract and the Liberty views are also committed under ``views/``, and
+signoff checks that ``make signoff`` rebuilds them.
 
 Views
 -----
@@ -29,10 +30,18 @@ Views
        since the kit's SRAMs are abstracts without layout.
    * - ``megrim_tag.lef``
      -
-     - Abstract for placement and routing
+     - Abstract for placement and routing, with the signal pins open to the
+       south edge on M5
    * - ``megrim_tag_ss.lib``, ``megrim_tag_ff.lib``
-     - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
-     - Timing models of the functional mode
+     - func; SS (0.63 V, 100 C), FF (0.77 V, 0 C)
+     - Timing models of the functional mode, with ``VDD`` and ``VSS`` as
+       supply pins
+   * - ``megrim_tag_shift_ss.lib``, ``megrim_tag_shift_ff.lib``
+     - shift; SS, FF
+     - Timing models of the shift mode, with ``test_mode`` at 1
+   * - ``megrim_tag_scan.def``, ``megrim_tag.chains``
+     - shift
+     - Scan chain order as a DEF ``SCANCHAINS`` section and as a chain table
    * - ``megrim_tag.v``
      -
      - Final netlist with fillers and taps, without supply ports
@@ -46,7 +55,7 @@ Views
        final database and needing no other file
 
 The views serve two kinds of timing. In chip-level STA the Liberty views stand
-in for the block. The netlist with a SPEF and a mode's SDC times the block on
+in for the block, one view per mode and corner. The netlist with a SPEF and a mode's SDC times the block on
 its own, and the SDCs apply only there, because their port delays refer to
 register clock pins inside the block.
 
@@ -91,11 +100,19 @@ the centre of the edge.
      - 158.892 to 173.052
      - 2.016 or 2.064, 2.024 on average
 
-Note that the abstract obstructs M1 to M9 and the Vt layers over one rectangle,
-1.08 to 174.96 um in x and 0 to 110.444 um in y, and that rectangle covers every
-pin shape. A router that honours an obstruction over a pin on the same layer
-will not reach the pins. We have not tried top-level pin access with this
-abstract.
+The abstract obstructs the whole die on M1 to M4, M6 to M9 and the Vt layers.
+On M5 it leaves a window round each signal pin, the pin plus 0.072 um on each
+side and at its inner end, open to the south edge, so a chip wire reaches each
+pin straight from the south on M5. The 0.072 um is the M5 spacing that the
+router applies to an obstruction. Only the pin's own M5 wire lies inside its
+window. The via layers and the Pad layer carry no obstruction.
+
+``make trial`` checks this at the chip level. It places two copies 194.4 um
+apart in x (nine M9 pitches, an 18.36 um channel), brings every signal pin of
+both to a port on the top's south edge, and routes with OpenROAD's global and
+detailed routers. All 424 pins were connected with no router violation and no
+top-level wire over an obstruction (``runs/trial_1.rst``). We recommend the
+same x pitch, or another multiple of 21.6 um, for the 24 copies.
 
 Supplies
 --------
@@ -128,7 +145,7 @@ down to the cells.
 
 Sign-off fed each net over these pins, so the chip must connect all 16 straps.
 The abstract obstructs M9 over the whole outline, the straps included, and
-leaves V9 and the Pad layer free. The chip can land on the straps from Pad
+leaves V9 and the Pad layer free. The routing trial does not route supplies. The chip can land on the straps from Pad
 through V9, or run its own M9 stripes exactly over them. Copies whose x
 offsets differ by a multiple of 21.6 um keep their straps on one 21.6 um M9
 pitch.
@@ -179,39 +196,47 @@ uncertainty and 5% OCV derating (10% on the SRAMs).
      - Flop clock pins, late: min / mean / max
      - Flop clock pins, early: min / mean / max
      - Liberty ``max_clock_tree_path``, rise / fall
-     - Liberty ``min_clock_tree_path``, rise / fall
+     - Liberty ``min_clock_tree_path``, rise / fall (func)
    * - ``core_clk``
      - SS
      - 292.7 / 339.4 / 364.7
      - 253.8 / 293.2 / 314.1
-     - 292.1 / 311.7
-     - 168.0 / 176.5
+     - 310.7 / 330.0
+     - 188.5 / 195.2
    * - ``core_clk``
      - FF
      - 165.4 / 190.5 / 209.3
      - 144.4 / 165.6 / 183.1
-     - 178.1 / 184.8
-     - 95.1 / 94.9
+     - 185.4 / 193.3
+     - 102.4 / 103.4
    * - ``cfg_clk``
      - SS
      - 185.2 / 191.5 / 197.9
      - 162.2 / 166.0 / 169.9
-     - 137.1 / 149.3
-     - 121.3 / 139.8
+     - 155.5 / 165.9
+     - 140.4 / 156.4
    * - ``cfg_clk``
      - FF
      - 102.0 / 104.1 / 106.2
      - 89.8 / 90.9 / 92.0
-     - 81.2 / 82.7
-     - 75.3 / 76.9
+     - 87.5 / 90.2
+     - 82.0 / 84.4
 
 The flop figures come from ``clock_skew_ss.txt`` and ``clock_skew_ff.txt`` of
-``signoff_6``, one corner per session, with the SDC's port driver and
+``signoff_6``, one corner per session, with the SDC's port driver and 5%
 derating. The nine SRAM clock pins of ``core_clk`` are earlier, 240.2 to
-312.4 ps late at SS. The Liberty arcs are what chip-level STA sees. They were
-written without the port driver and lie below the flop arrivals, by 47 ps
-(``core_clk``) and 54 ps (``cfg_clk``) against the late mean at SS. We have not
-reconciled the two.
+312.4 ps late at SS.
+
+The ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs give the latest
+and earliest clock arrival over all register and SRAM clock pins, from the
+pin, at the transition that a ``BUFx2_ASAP7_75t_R`` gives on the pin's load and
+without derating. The earliest pin of ``core_clk`` in the functional mode is
+an SRAM's. In the shift mode the SRAM clocks are stopped, so the shift views
+give 232.8 / 252.1 ps (SS) and 138.6 / 144.2 ps (FF) there. The flop columns
+lie higher because they include the port driver's own delay and the derating.
+The setup, hold and clock-to-output arcs already contain each register's own
+clock latency, so a chip timer needs the tree arcs only for reports and to
+balance its clock tree.
 
 Port budgets
 ------------
@@ -273,9 +298,89 @@ register near the mean arrival (``-reference_pin``, ``u_pool/pair_q[31]`` for
 The scan ports have no functional budget in the specification. The SDC times
 them at half a period so that no path is left unconstrained. Every input was
 driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 10 fF, in both
-modes. The Liberty views were written without that driver, so the chip's own
-driver sets the input transitions. They model the functional mode only, and
-``scan_en`` and ``test_mode`` have no arcs in them.
+modes.
+
+Liberty views
+-------------
+
+Each Liberty view holds one cell, ``megrim_tag``, with ``VDD`` and ``VSS`` as
+``pg_pin`` groups, a ``voltage_map`` at the corner's voltage, and
+``related_power_pin`` and ``related_ground_pin`` on every signal pin and bus.
+The arcs are written without the SDC's port delays, loads, derating and
+uncertainty, at the input transition that a ``BUFx2_ASAP7_75t_R`` gives, so
+the chip adds its own uncertainty and derating. Every clocked output has a
+second arc for its earliest change, marked ``min_delay_flag : true`` and
+``sdf_cond : "early"``. OpenSTA keeps only one arc between two pins of the
+same kind, and the condition keeps the second. The resets appear as recovery
+arcs to each clock they reach, with no removal arc. ``scan_en`` and
+``test_mode`` have no arc in the functional views, where case analysis holds
+them, and in the shift views ``scan_en`` is timed like a scan input. The shift
+views carry one clock per clock port, at the shift period, so that each arc
+names the port whose tree clocks its register. The chip's test timing drives
+both ports in phase.
+
+``make lib-compare`` times every port on the final netlist with its SPEF and on
+the model alone, in the same context (each clock ideal at its port, inputs
+driven by the ``BUFx2``, outputs loaded with 10 fF, no derating or
+uncertainty). An input's setup and hold are what it asks of the chip against
+its clock at the pin, and an output's delays run from its clock pin. The
+worst differences, model minus netlist, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Corner
+     - Setup
+     - Hold
+     - Output, latest
+     - Output, earliest
+   * - ``scan_in``, ``scan_en``
+     - SS / FF
+     - -4.8 / -3.9
+     - +1.8 / +2.8
+     -
+     -
+   * - ``reg_*``, ``cfg_rst_n``
+     - SS / FF
+     - -3.6 / +3.5
+     - -6.9 / -4.8
+     - -3.9 / -2.6
+     - +3.5 / +2.2
+   * - ``cand_*``
+     - SS / FF
+     - -4.8 / -3.7
+     - -4.3 / -3.3
+     - +2.2 / +2.9
+     - +4.7 / +3.6
+   * - ``core_rst_n`` (recovery)
+     - SS / FF
+     - -4.8 / -3.9
+     -
+     -
+     -
+   * - ``score_*``
+     - SS / FF
+     -
+     -
+     - +2.1 / +2.6
+     - +4.5 / +3.4
+   * - ``scan_out``
+     - SS / FF
+     -
+     -
+     - +2.3 / +2.9
+     - +4.9 / +3.8
+
+Both modes give the same figures except ``core_rst_n``, which reads -3.6 and
+-2.6 ps in the shift views. The comparison allows 8 ps either way, the hold
+uncertainty that the block was closed with, which is under 1% of the core
+period. The largest miss, 6.9 ps of hold that the model does not ask of
+``reg_wdata`` at SS, is close to that, so the chip should keep its own hold
+uncertainty on the register port. A model that differs more, or a port
+missing on either side, fails the comparison. The views of release 1.0 were
+up to 42 ps late on the earliest clock-to-output, which is optimistic for
+hold at the chip.
 
 Resets
 ------
@@ -299,13 +404,12 @@ synchronizer.
 Scan
 ----
 
-The block has full scan in 8 chains (``build/flow/reports/scan_chains.txt``,
-``signoff_6``). In the shift mode ``test_mode`` is 1 and both clocks run at
-100 MHz and in phase from their own ports (the interface note, Modes).
-``scan_en`` is 1 while the chains shift and is timed as a port of that mode, so
-the tester may change it between shift and capture under the 4.0 ns budget. While
-``test_mode`` is 1 the enables and the clocks of all nine memories are held
-off, so a shift never writes a memory.
+The block has full scan in 8 chains (``signoff_6``). In the shift mode
+``test_mode`` is 1 and both clocks run at 100 MHz and in phase from their own
+ports (the interface note, Modes). ``scan_en`` is 1 while the chains shift and
+is timed as a port of that mode, so the tester may change it between shift and
+capture under the 4.0 ns budget. While ``test_mode`` is 1 the enables and the
+clocks of all nine memories are held off, so a shift never writes a memory.
 
 .. list-table::
    :header-rows: 1
@@ -327,9 +431,43 @@ off, so a shift never writes a memory.
      - 90
      - ``scan_in[7]``, ``scan_out[7]``
 
-A full load takes 869 shift cycles, 8.69 us at 100 MHz. The order of the flops
-and whether each is loaded and unloaded inverted are in ``scan_chains.txt``,
-which is not part of the hand-off folder.
+A full load takes 869 shift cycles, 8.69 us at 100 MHz. The flops are scan
+flops with only an inverting output, so the chains invert. The scan paths
+hold 2,276 buffers and no inverter.
+
+The chain order is handed off in two files, both made from the stitching
+record and the final database. ``megrim_tag_scan.def`` is a DEF 5.8 file with
+only a ``SCANCHAINS`` section: one chain per scan input (``chain_0`` to
+``chain_7``), each with ``START PIN scan_in[i]``, one ``ORDERED`` list of
+flops from the scan input to the scan output with ``( IN SI ) ( OUT QN )``,
+``STOP PIN scan_out[i]`` and a ``PARTITION`` named by clock and edge.
+OpenROAD reads it with ``read_def -incremental`` over the block's database or
+DEF. ``megrim_tag.chains`` is a plain chain table for the tester program:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``chain N`` to ``end chain N``
+     - one chain
+   * - ``scan_in``, ``scan_out``
+     - its ports
+   * - ``scan_enable scan_en 1``, ``test_mode test_mode 1``
+     - values held while the chain shifts
+   * - ``clock core_clk rising``
+     - shift clock port and edge
+   * - ``length``
+     - number of flops
+   * - ``position load_inverted unload_inverted instance``
+     - one row per flop
+
+Position 1 is the flop next to ``scan_in``. ``load_inverted`` means the bit
+applied at ``scan_in`` is stored inverted, and ``unload_inverted`` that the
+flop's bit arrives inverted at ``scan_out``. Instance names are the netlist's
+without the Verilog escape, so ``u_regs/core_rdata[11]$_DFFE_PP_`` stands for
+the netlist's ``\u_regs/core_rdata[11]$_DFFE_PP_``, and the ``/`` is part of
+a flat name.
 
 Power
 -----
@@ -387,11 +525,12 @@ Read-back
      - OpenSTA, on the netlist
      - read without messages, no driver partly annotated, unannotated
        drivers only on nets without load (50 in each)
-   * - ``megrim_tag_ss.lib``, ``megrim_tag_ff.lib``
-     - OpenSTA
+   * - the four Liberty views
+     - OpenSTA, and the text
      - read without messages, cell ``megrim_tag`` with the netlist's ports and
-       directions plus ``VDD`` and ``VSS``, ``core_clk`` and ``cfg_clk`` clock
-       pins
+       directions, ``core_clk`` and ``cfg_clk`` clock pins, ``VDD`` and ``VSS``
+       as supply pins at the corner's voltage, related supply pins on every
+       pin and bus
    * - ``megrim_tag_func.sdc``, ``megrim_tag_shift.sdc``
      - OpenSTA, on the netlist
      - no ``source`` or project procedure, every query finds its object, no
@@ -400,10 +539,18 @@ Read-back
    * - ``megrim_tag.lef``
      - OpenROAD, beside ``final.def``
      - size and origin as the die, pin names, directions, and the layer and
-       position of every pin shape
+       position of every pin shape; no signal pin under an obstruction and
+       each with 0.072 um of clear M5 on both sides to the south edge; every
+       wire, via, special wire and cell shape of the DEF on a routing layer
+       under an obstruction or a pin
    * - ``megrim_tag.gds``
      - KLayout
      - one top cell, extent as the die, pin labels as the DEF's pins
+   * - ``megrim_tag_scan.def``, ``megrim_tag.chains``
+     - own trace of ``megrim_tag.v``
+     - each chain traced from ``scan_in`` through its buffers to ``scan_out``:
+       order, length, ports, the clock of every flop, scan enable and
+       inversion as listed
 
 Every view passed. In ``megrim_tag_shift.sdc`` ``check_setup`` finds 192
 unconstrained endpoints, the D pins of the flops that take the read data of the
@@ -413,18 +560,20 @@ stops the clocks of those memories, so their read data has no launching clock.
 The read-back traces the fan-in of each such endpoint and accepts it only when
 it reaches memory outputs alone.
 
-The Liberty pins ``VDD`` and ``VSS`` are plain inputs of zero capacitance, not
-supply pins, and the netlist has no supply ports. A chip netlist that leaves
-them open will draw warnings for two unconnected inputs per copy.
+The netlist has no supply ports. The Liberty views give ``VDD`` and ``VSS`` as
+supply pins, so a chip netlist connects them as supplies.
 
 Not checked
 -----------
 
-- Chip-level routing to the pins and straps through the abstract, including
-  the obstruction over the pins.
-- The accuracy of the Liberty models against the netlist with its SPEF, and the
-  gap between their clock-tree arcs and the measured flop arrivals.
+- Supply connection through the abstract at the chip level. The routing trial
+  routes signals only, and its ports stand right below the pins, so it says
+  nothing about congestion at the block's edge.
+- Liberty accuracy with another input driver than the ``BUFx2``. The setup and
+  hold arcs are single figures, not tables of the input transition.
+- Chip-level SDF with the views. The earliest output arcs carry
+  ``sdf_cond : "early"``, which a chip SDF would write as a condition.
 - DRC and LVS of the GDS at the chip level, and the SRAM layout, which the kit
   does not have.
 - The chip grid's own IR drop and the drop with the workload's SRAM power.
-- Shift-mode timing at the chip level, which the Liberty views do not model.
+- A chip-level ATPG run on the scan chain files.
