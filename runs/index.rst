@@ -150,3 +150,33 @@ signoff run, written by ``signoff run --record``.
      - 0
      - 7,890.3
      - ``release_1.rst``
+   * - slew_1
+     - bf40dc8
+     - clock slew traced in the ``signoff_5`` and ``signoff_6`` databases
+     - +27.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 7,890.3
+     - ``slew_1.rst``
+   * - trial_1
+     - fa4bd1e
+     - two copies routed in a top, on the 1.0 and 1.1 abstracts
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router; 424 and 0 wires over an obstruction
+     - 7,890.3
+     - ``trial_1.rst``
+   * - liberty_1
+     - 52508dd
+     - 1.0 and 1.1 Liberty views against flat timing
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 7,890.3
+     - ``liberty_1.rst``
