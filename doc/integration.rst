@@ -8,9 +8,12 @@ views in ``build/handoff/``, lists each with its size, sha256 and the commit
 that built it in ``MANIFEST.txt``, and reads every view back with the tool that
 consumes it (``readback.txt``). ``make signoff`` builds the folder as well.
 
-These notes go with release 1.1, whose design is that of release 1.0 (commit
-bf40dc8) and whose views are rebuilt from it. Figures of the design are from
-run ``signoff_6`` (``runs/signoff_6.rst``) unless a row names another source.
+These notes go with release 1.1, commit 52508dd, whose design is that of
+release 1.0 (commit bf40dc8) and whose views are rebuilt from it. Figures of
+the design are from run ``signoff_6`` (``runs/signoff_6.rst``) unless a row
+names another source. The read-back, the routing trial and the Liberty
+comparison are from run ``signoff_7`` of commit 52508dd, whose databases equal
+those of ``signoff_6``.
 The abstract and the Liberty views are also committed under ``views/``, and
 signoff checks that ``make signoff`` rebuilds them.
 

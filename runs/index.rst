@@ -180,3 +180,24 @@ signoff run, written by ``signoff run --record``.
      - not routed
      - 7,890.3
      - ``liberty_1.rst``
+   * - signoff_7
+     - 52508dd
+     - one make signoff beside the locked limits, SIGNOFF PASS with
+       ``rebuilt``, equal DEF checksums at every stage
+     - +27.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 7,890.3
+     - ``signoff_7.rst``
+   * - release_2
+     - 52508dd
+     - ``signoff run --release`` on the ``signoff_7`` database
+     - +27.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 7,890.3
+     - ``release_2.rst``
