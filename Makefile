@@ -37,7 +37,8 @@ SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS \
 	MACRO_HALO BAND_SOUTH PAIR_CHANNEL FEATURE_CHANNEL PIN_END_MARGIN \
 	PIN_LAYER PIN_ORDER_FILE TAP_DISTANCE PLACE_DENSITY PLACE_PAD_SITES \
 	PORT_REGION_FILL PLACE_UTILIZATION_MAX SCAN_TIE_GROUP SCAN_CHAINS SCAN_COLUMN \
-	CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_MARGIN \
+	CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_CLUSTER_SIZE \
+	CTS_MACRO_CLUSTER_DIAMETER MACRO_CLOCK_BUFFER CLOCK_SLEW_LIMIT CLOCK_SLEW_TARGET HOLD_MARGIN \
 	MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENT \
 	ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH_FILE GDS_FILES GDS_ALLOW_EMPTY
 
@@ -66,10 +67,10 @@ $(BUILD)/global_place.sum: flow/global_place.tcl $(COMMON) $(BUILD)/scan.odb
 $(BUILD)/scan_stitch.sum: flow/scan_stitch.tcl $(COMMON) $(BUILD)/global_place.odb
 $(BUILD)/repair.sum: flow/repair.tcl $(COMMON) $(BUILD)/scan_stitch.odb
 $(BUILD)/detail_place.sum: flow/detail_place.tcl $(COMMON) $(BUILD)/repair.odb
-$(BUILD)/cts.sum: flow/cts.tcl $(COMMON) $(BUILD)/placed.odb
+$(BUILD)/cts.sum: flow/cts.tcl flow/clock_nets.tcl $(COMMON) $(BUILD)/placed.odb
 $(BUILD)/global_route.sum: flow/global_route.tcl $(COMMON) $(BUILD)/cts.odb
 $(BUILD)/detail_route.sum: flow/detail_route.tcl $(COMMON) $(BUILD)/grouted.odb
-$(BUILD)/eco.sum: flow/eco_find.tcl flow/apply_swaps.tcl $(COMMON) $(BUILD)/routed.odb
+$(BUILD)/eco.sum: flow/eco_find.tcl flow/clock_nets.tcl flow/apply_swaps.tcl $(COMMON) $(BUILD)/routed.odb
 $(BUILD)/recover.sum: flow/recover_find.tcl flow/apply_swaps.tcl $(COMMON) $(BUILD)/eco.odb
 $(BUILD)/finish.sum: flow/finish.tcl $(COMMON) $(BUILD)/recovered.odb
 $(BUILD)/gds.sum: flow/stream_gds.py $(BUILD)/settings.tcl $(BUILD)/final.odb
@@ -280,4 +281,4 @@ clean_flow:
 
 include tests.mk
 include own.mk
-include trial.mk liberty.mk scan.mk slew.mk
+include trial.mk liberty.mk scan.mk slew.mk tree.mk picture.mk

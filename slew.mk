@@ -1,36 +1,42 @@
-# CLOCK SLEW AT SS AND FF
-# Each corner is read in a session of its own, with its own SPEF. The
-# reports give figures only, since signoff judges the clock slew.
-SLEW_OPENROAD = FLOW_BUILD=$(BUILD) openroad -no_init -no_splash -exit -threads 4
-SLEW_SELFTEST = build/slew_selftest
+# CLOCK-TREE TRANSITION
+# Every pin of both clock trees, in each mode at SS, TT and FF, one session
+# apiece. A session leaves its stamp only when it passes, so a failing one runs
+# again on the next make. Use make -k to see all six at once.
+CLOCK_SLEW_LIMIT = 60
+SLEW_OPENROAD    = FLOW_BUILD=$(BUILD) openroad -no_init -no_splash -exit -threads 4
+SLEW_RUNS        = $(foreach mode,func shift,$(addprefix $(mode)_,ss tt ff))
+SLEW_SELFTEST    = build/slew_selftest
 
 .PHONY: clock-slew clock-slew-selftest
 
-clock-slew: $(REPORTS)/clock_slew_ss.txt $(REPORTS)/clock_slew_ff.txt
+clock-slew: $(SLEW_RUNS:%=$(REPORTS)/clock_slew_%.pass)
 
-$(BUILD)/clock_slew.sum: flow/report_clock_slew.tcl $(COMMON) $(BUILD)/final.odb \
-	$(BUILD)/views/megrim_tag_ss.spef $(BUILD)/views/megrim_tag_ff.spef
+# The limit is kept in a file, so that changing it reruns every session.
+$(REPORTS)/clock_slew_limit.txt: FORCE
+	@mkdir -p $(REPORTS)
+	@echo "CLOCK_SLEW_LIMIT $(CLOCK_SLEW_LIMIT) ps" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(REPORTS)/clock_slew_%.txt: $(BUILD)/clock_slew.sum
-	CORNER=$* $(SLEW_OPENROAD) flow/report_clock_slew.tcl 2>&1 \
-	  | tee $(BUILD)/clock_slew_$*.log; test $${PIPESTATUS[0]} -eq 0
+$(REPORTS)/clock_slew.sum: flow/report_clock_slew.tcl $(COMMON) constraints/megrim_tag_shift.sdc \
+	$(BUILD)/final.odb $(BUILD)/views/megrim_tag_ss.spef $(BUILD)/views/megrim_tag_ff.spef \
+	$(REPORTS)/clock_slew_limit.txt
+
+$(REPORTS)/clock_slew_%.pass: $(REPORTS)/clock_slew.sum
+	@rm -f $@
+	@log=$(REPORTS)/clock_slew_$*.log; \
+	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	    $(SLEW_OPENROAD) flow/report_clock_slew.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) clock-slew' $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS clock-slew' $$log; then \
+	    grep -q '^FAIL clock-slew' $$log || \
+	      echo "FAIL clock-slew $(subst _, ,$*): openroad stopped with $$status, see $$log"; \
+	    exit 1; \
+	  fi; \
+	  grep '^PASS clock-slew' $$log > $@
 
 # SELF-TEST
-# The SS SPEF is copied without the worst leaf net of release 1.0, and the
-# report must then stop with a FAIL line instead of reading that net's pins
-# low.
-clock-slew-selftest: $(BUILD)/final.odb $(BUILD)/views/megrim_tag_ss.spef
-	@rm -rf $(SLEW_SELFTEST) && mkdir -p $(SLEW_SELFTEST)
-	@index=$$(awk '$$2 == "clknet_leaf_101_core_clk_regs" {print $$1; exit}' $(BUILD)/views/megrim_tag_ss.spef); \
-	  test -n "$$index" || { echo "FAIL clock-slew-selftest: leaf net not in the SPEF name map"; exit 1; }; \
-	  awk -v net="$$index" '$$1 == "*D_NET" && $$2 == net {skip = 1} !skip {print} skip && $$1 == "*END" {skip = 0}' \
-	    $(BUILD)/views/megrim_tag_ss.spef > $(SLEW_SELFTEST)/missing_leaf.spef
-	@CORNER=ss CLOCK_SLEW_SPEF=$(SLEW_SELFTEST)/missing_leaf.spef CLOCK_SLEW_REPORT=$(SLEW_SELFTEST)/clock_slew_ss.txt \
-	  $(SLEW_OPENROAD) flow/report_clock_slew.tcl > $(SLEW_SELFTEST)/run.log 2>&1; status=$$?; \
-	  grep '^FAIL clock-slew' $(SLEW_SELFTEST)/run.log; \
-	  if [ $$status -ne 0 ] && grep -q '^FAIL clock-slew ss: 1 clock nets without parasitics' $(SLEW_SELFTEST)/run.log \
-	    && [ ! -e $(SLEW_SELFTEST)/clock_slew_ss.txt ]; then \
-	    echo "PASS clock-slew-selftest: the report refused a SPEF without clknet_leaf_101_core_clk_regs"; \
-	  else \
-	    echo "FAIL clock-slew-selftest: exit $$status on the damaged SPEF, see $(SLEW_SELFTEST)/run.log"; exit 1; \
-	  fi
+# The worst flop of the good database at FF is found first. Its leaf net is
+# then cut from the SS SPEF, and in a copy of the database its leaf buffer
+# becomes a BUFx2. Each broken input must fail for its own reason.
+clock-slew-selftest: $(BUILD)/final.odb $(BUILD)/views/megrim_tag_ss.spef $(BUILD)/views/megrim_tag_ff.spef
+	FLOW_BUILD=$(BUILD) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) scripts/clock_slew_selftest.sh $(SLEW_SELFTEST)

@@ -4,6 +4,7 @@
 create_clock -name shift_clk -period 10000 [get_ports {core_clk cfg_clk}]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition 60 -clock_path [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

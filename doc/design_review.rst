@@ -266,3 +266,70 @@ Release 1.1 fixes them without changing the design.
      - The abstract and the Liberty views are committed under ``views/`` and
        named under ``[[rebuilt]]``.
      - ``signoff`` ``rebuilt``
+
+Review of the clock trees
+-------------------------
+
+These findings came from reading every clock-tree pin of release 1.1 at SS,
+each corner in a session of its own with the extracted parasitics, and the
+tree and global-route databases of the rebuilt trees. Release 1.2 acts on
+them from the clock tree stage on. The placed database is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - No constraint bounded the clock transition, and 75 clock-tree pins read
+       over 60 ps at SS (26 at TT, 3 at FF).
+     - high
+     - ``set_max_transition 60 -clock_path`` in both mode SDCs, trees rebuilt
+       to it at SS, and ``make clock-slew`` fails any pin over 60 ps at SS,
+       TT or FF in either mode.
+     - ``make clock-slew``, ``make clock-slew-selftest``, run ``signoff_8``
+   * - 29
+     - Each SRAM clock pin loads 25 fF, on which its ICGx4 clock gate gave
+       104 ps at SS.
+     - high
+     - A ``BUFx16f`` beside each of the 16 pins, placed from the pin's shape.
+     - ``make clock-slew`` (SRAM and gate pins), run ``tree_1``
+   * - 30
+     - Each clock port drove two roots up to 57 um apart through the port's
+       ``BUFx2`` driver, 98 ps at SS.
+     - medium
+     - A buffer beside each clock pin takes both roots.
+     - ``make clock-slew`` (root pins)
+   * - 31
+     - Leaf clusters spanned up to 50 um and clock gate clusters up to 88 um,
+       so one detour took a leaf over the limit, and the last trunk level drove
+       up to 20 leaves at up to 73 ps.
+     - medium
+     - Clusters of at most 25 um (leaves) and 30 um (gates), and a repair of
+       every clock net to 45 ps after the tree by stronger drivers and copies.
+     - run ``tree_1``, ``make clock-slew``
+   * - 32
+     - OpenSTA leaves the ``-clock_path`` transition limit out of its slew
+       checks, so the slew ECO after routing never saw a clock pin.
+     - medium
+     - The ECO walks both trees at SS with extracted parasitics and swaps the
+       driver of any net over 60 ps to SLVT, and the stage stops if one is
+       left.
+     - the ``eco`` stage's report
+   * - 33
+     - The clock slew report took the clock pins that the timer lists, which
+       name one clock pin of each two-port SRAM, so 7 of the 16 SRAM clock
+       pins went unread.
+     - low
+     - The report walks the trees in the database and fails if any clock pin
+       of the database is not reached.
+     - ``make clock-slew-selftest``
+   * - 34
+     - Nothing recorded which paths the hold buffers sit on.
+     - low
+     - ``make tree-report`` classes every hold buffer by the path it sits on.
+     - ``make tree-report-selftest``

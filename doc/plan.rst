@@ -346,6 +346,35 @@ bounds at 19,600 um2.
   ``cfg_clk`` has its own small tree in the register port's corner at the west
   end.
 
+Clock trees
+-----------
+
+Every pin of either clock tree must see a transition of at most 60 ps, at SS,
+TT and FF and in both modes: the port buffers, every buffer and inverter input
+and output, the clock gates' inputs and outputs, and every flop and SRAM clock
+pin. SS binds, so the trees are built and repaired to it there. Both mode
+SDCs carry the limit as ``set_max_transition 60 -clock_path``.
+
+- A leaf of 20 flops loads 9.2 fF of clock pins. A ``BUFx8`` leaf driver stays
+  near 35 ps at SS up to 15 fF, which leaves about 6 fF, or 25 um of leaf
+  wire. The leaf clusters are therefore at most 25 um across. Clock gates
+  are clustered four at a time within 30 um.
+- Each clock port drives a buffer beside its pin, which drives both of the
+  port's roots. Without it the port wire reached 98 ps at SS.
+- An SRAM clock pin loads 25 fF. A ``BUFx16f`` beside each pin drives it, and
+  the pin's clock gate drives only that buffer. The SRAMs stay about 50 ps
+  ahead of the flops, which eases hold at their inputs.
+- After the tree, every clock net is estimated at SS and repaired to 45 ps by
+  a stronger driver of the same family, or by a copy of the driver beside the
+  far half of its loads. Global routing repeats the first of the two on the
+  routed estimate.
+- Going down the tree, a cell whose flops all arrive late of the median
+  ``core_clk`` arrival gets a faster Vt, and one whose flops all arrive early
+  a slower one, to bring the flops within a 44 ps window where Vt steps reach.
+- After detailed routing, every clock-tree pin is read at SS with extracted
+  parasitics, and a net with a pin over 60 ps gets its driver swapped to SLVT.
+  ``make clock-slew`` reads every pin at SS, TT and FF in both modes.
+
 Scan
 ----
 

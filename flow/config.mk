@@ -58,7 +58,17 @@ export SCAN_COLUMN             = 5.4       # column width of a chain's path, um
 export CTS_ROOT_BUFFER         = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS             = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE        = 20
-export CTS_CLUSTER_DIAMETER    = 50        # um
+# A leaf of 20 flops loads 9.2 fF of pins. The BUFx8 leaf driver stays near
+# 35 ps at SS up to 15 fF, so the wire may add 6 fF, about 25 um at the
+# 0.26 fF/um that the routed leaves of release 1.1 showed.
+export CTS_CLUSTER_DIAMETER    = 25        # um
+# Four ICGx1 clock pins load 8.2 fF, and 30 um of wire about as much again.
+export CTS_MACRO_CLUSTER_SIZE  = 4
+export CTS_MACRO_CLUSTER_DIAMETER = 30     # um
+export MACRO_CLOCK_BUFFER      = BUFx16f_ASAP7_75t_L
+export CLOCK_SLEW_LIMIT        = 60        # ps, every clock pin at SS, TT and FF
+# Placement estimates read leaf wires short, so the tree is repaired below it.
+export CLOCK_SLEW_TARGET       = 45        # ps, estimated at SS
 # Extracted FF hold came out 8 to 11 ps under the margin set before routing.
 export HOLD_MARGIN             = 15        # ps, at every corner
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock_nets.tcl
 load_stage placed.odb
 
 set block [ord::get_db_block]
@@ -40,12 +41,18 @@ foreach inst [$block getInsts] {
 # centre of the south edge, cfg_clk from the register port at the west end.
 # Dummy loads are left out, since the builder finds no master for its dummy
 # inverter (CTS-0118).
+# The builder has no bound on clock transition of its own. Characterized up
+# to 60 ps and 50 fF it chose BUFx4 for the last trunk level, which then read
+# 158 ps at SS, so it keeps the Liberty bounds and the limit is met by the
+# repair after the tree.
 clock_tree_synthesis \
     -root_buf $flow(CTS_ROOT_BUFFER) \
     -buf_list $flow(CTS_BUFFERS) \
     -sink_clustering_enable \
     -sink_clustering_size $flow(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $flow(CTS_CLUSTER_DIAMETER) \
+    -macro_clustering_size $flow(CTS_MACRO_CLUSTER_SIZE) \
+    -macro_clustering_max_diameter $flow(CTS_MACRO_CLUSTER_DIAMETER) \
     -apply_ndr none \
     -dont_use_dummy_load \
     -repair_clock_nets
@@ -102,6 +109,72 @@ foreach gate $macro_gates {
 puts $stream [format "flop mean late arrival %.1f ps, target at the gate %.1f ps" [expr {$target + $macro_clock_lead}] $target]
 close $stream
 puts [exec cat $build/reports/macro_clocks.txt]
+
+# MACRO CLOCK DRIVERS
+# An SRAM clock pin loads 25 fF, on which an ICGx4 reaches 95 ps at SS. A
+# BUFx16f beside each pin drives it, and the gate drives only that buffer. The
+# buffer is placed just outside the halo, level with the pin, on the side of
+# the macro where the pin lies.
+set macro_clock_buffer [[ord::get_db] findMaster $flow(MACRO_CLOCK_BUFFER)]
+set halo [expr {round($flow(MACRO_HALO) * $micron)}]
+set index 0
+foreach gate $macro_gates {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set pin ""
+    foreach iterm [$gate_net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set pin $iterm
+        }
+    }
+    set macro [[$pin getInst] getBBox]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x} {
+        set x [expr {[$macro xMin] - $halo - [$macro_clock_buffer getWidth]}]
+    } else {
+        set x [expr {[$macro xMax] + $halo}]
+    }
+    set y [expr {$pin_y - [$macro_clock_buffer getHeight] / 2}]
+    set buffer [odb::dbInst_create $block $macro_clock_buffer macro_clkbuf_$index]
+    set net [odb::dbNet_create $block macro_clknet_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+
+# PORT CLOCK BUFFERS
+# Each clock port feeds two roots, the register tree's and the gates', up to
+# 57 um apart. Through the BUFx2 that the constraints put at every input that
+# reaches 98 ps at SS, so a buffer beside the pin takes both roots.
+set core [$block getCoreArea]
+foreach port {core_clk cfg_clk} {
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $flow(CTS_ROOT_BUFFER)] portbuf_$port]
+    set net [odb::dbNet_create $block portnet_$port]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
+    $buffer setPlacementStatus PLACED
+}
+
+# CLOCK SLEW REPAIR
+# The estimate at this stage reads leaf wires short against the routed ones,
+# so the nets are repaired to a target below the limit.
+repair_clock_slew $flow(CLOCK_SLEW_TARGET) 6 $build/reports/cts_clock_slew.txt
+puts [exec tail -n 1 $build/reports/cts_clock_slew.txt]
 detailed_placement
 
 # POST-TREE CONSTRAINTS

@@ -59,7 +59,50 @@ foreach pin_name [slew_violators $build/reports/eco_slew_before.txt] {
         puts $stream "$inst_name $master ${stem}SL $pin_name"
     }
 }
+
+# CLOCK PINS
+# OpenSTA leaves the clock transition limit of the constraints out of its slew
+# checks, so every pin of both trees is read here, at the slower corner. The
+# driver of a net with a pin over the limit is swapped to SLVT as above.
+source [file dirname [info script]]/clock_nets.tcl
+proc clock_violators {limit} {
+    set nets {}
+    foreach entry [clock_tree_nets] {
+        set net [lindex $entry 0]
+        set slew [net_worst_slew $net]
+        if {$slew > $limit} {
+            lappend nets [list $net $slew]
+        }
+    }
+    return $nets
+}
+
+set clock_swapped {}
+foreach violator [clock_violators $flow(CLOCK_SLEW_LIMIT)] {
+    lassign $violator net slew
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+        continue
+    }
+    set faster [$db findMaster ${stem}SL]
+    if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} {
+        continue
+    }
+    $inst swapMaster $faster
+    lappend clock_swapped [$inst getName]
+    puts $stream [format "%s %s %sSL clock net %s at %.1f ps" [$inst getName] $master $stem [$net getName] $slew]
+}
 close $stream
+set clock_remaining [clock_violators $flow(CLOCK_SLEW_LIMIT)]
+set clock_worst 0.0
+foreach entry [clock_tree_nets] {
+    set clock_worst [expr {max($clock_worst, [net_worst_slew [lindex $entry 0]])}]
+}
 
 # CHECK
 # The swapped cells change no wire, so the extracted parasitics still hold.
@@ -70,11 +113,16 @@ set summary $build/reports/eco.txt
 set stream [open $summary w]
 puts $stream "drivers swapped      [llength $swapped]"
 puts $stream "slew misses left     $remaining"
+puts $stream "clock drivers swapped [llength $clock_swapped]"
+puts $stream [format "clock nets over %d ps left %d, worst clock pin %.1f ps" $flow(CLOCK_SLEW_LIMIT) [llength $clock_remaining] $clock_worst]
 close $stream
 report_worst_slack -max -digits 1 >> $summary
 report_worst_slack -min -digits 1 >> $summary
 puts [exec cat $report $summary]
 if {$remaining} {
     error "$remaining slew misses remain after the ECO"
+}
+if {[llength $clock_remaining]} {
+    error "[llength $clock_remaining] clock nets remain over the transition limit after the ECO"
 }
 
