@@ -8,12 +8,13 @@ views in ``build/handoff/``, lists each with its size, sha256 and the commit
 that built it in ``MANIFEST.txt``, and reads every view back with the tool that
 consumes it (``readback.txt``). ``make signoff`` builds the folder as well.
 
-These notes go with release 1.1, commit 52508dd, whose design is that of
-release 1.0 (commit bf40dc8) and whose views are rebuilt from it. Figures of
-the design are from run ``signoff_6`` (``runs/signoff_6.rst``) unless a row
-names another source. The read-back, the routing trial and the Liberty
-comparison are from run ``signoff_7`` of commit 52508dd, whose databases equal
-those of ``signoff_6``.
+These notes go with release 1.2, commit 06d8880, whose clock trees
+were rebuilt to a 60 ps transition limit from the placed database of release
+1.1. The netlist and the layout differ from release 1.1 from the clock tree
+stage on, and every view is rebuilt. Figures of the design are from run
+``signoff_8`` (``runs/signoff_8.rst``) of that commit unless a row names
+another source, with the read-back, the routing trial and the Liberty
+comparison.
 The abstract and the Liberty views are also committed under ``views/``, and
 signoff checks that ``make signoff`` rebuilds them.
 
@@ -160,7 +161,7 @@ Static IR drop
    :header-rows: 1
 
    * - Rail
-     - Drop in the block (``signoff_6``)
+     - Drop in the block (``signoff_8``)
      - Specification, per rail
      - Left for the chip's grid at 0.7 V
    * - ``VDD``
@@ -175,7 +176,7 @@ Static IR drop
 The block's figure takes its M9 straps as ideal supplies, and the drop of the
 chip's grid up to the straps adds to it. If the chip holds each rail to the same
 2% from its own supply to the cells, its grid has only the remainder in the last
-column, with all 24 copies drawing at once (71.3 mA per copy at 49.92 mW and
+column, with all 24 copies drawing at once (71.8 mA per copy at 50.27 mW and
 0.7 V). The block's analysis took 2 mW per SRAM as the specification gives
 for the grid. The workload puts 24.2 mW into the nine SRAMs, 2.7 mW each on
 average, so the SRAMs' share of the block's own drop may be larger than
@@ -202,44 +203,55 @@ uncertainty and 5% OCV derating (10% on the SRAMs).
      - Liberty ``min_clock_tree_path``, rise / fall (func)
    * - ``core_clk``
      - SS
-     - 292.7 / 339.4 / 364.7
-     - 253.8 / 293.2 / 314.1
-     - 310.7 / 330.0
-     - 188.5 / 195.2
+     - 273.4 / 305.2 / 334.8
+     - 234.8 / 262.8 / 287.5
+     - 314.3 / 337.9
+     - 189.5 / 211.2
    * - ``core_clk``
      - FF
-     - 165.4 / 190.5 / 209.3
-     - 144.4 / 165.6 / 183.1
-     - 185.4 / 193.3
-     - 102.4 / 103.4
+     - 163.7 / 183.9 / 199.8
+     - 142.0 / 159.7 / 173.4
+     - 187.9 / 194.8
+     - 112.1 / 114.5
    * - ``cfg_clk``
      - SS
-     - 185.2 / 191.5 / 197.9
-     - 162.2 / 166.0 / 169.9
-     - 155.5 / 165.9
-     - 140.4 / 156.4
+     - 171.3 / 178.2 / 185.0
+     - 150.0 / 154.3 / 158.4
+     - 171.1 / 186.6
+     - 154.5 / 177.1
    * - ``cfg_clk``
      - FF
-     - 102.0 / 104.1 / 106.2
-     - 89.8 / 90.9 / 92.0
-     - 87.5 / 90.2
-     - 82.0 / 84.4
+     - 102.1 / 104.8 / 107.3
+     - 90.1 / 91.7 / 93.1
+     - 99.7 / 101.8
+     - 92.9 / 96.2
 
 The flop figures come from ``clock_skew_ss.txt`` and ``clock_skew_ff.txt`` of
-``signoff_6``, one corner per session, with the SDC's port driver and 5%
-derating. The nine SRAM clock pins of ``core_clk`` are earlier, 240.2 to
-312.4 ps late at SS.
+``signoff_8``, one corner per session, with the SDC's port driver and 5%
+derating. The ``core_clk`` flops spread over 61.4 ps late at SS. The 16 SRAM
+clock pins of ``core_clk`` are earlier, 209.7 to 271.9 ps late at SS, and each
+has a ``BUFx16f`` of its own beside it.
+
+Every pin of both trees, the port buffers, the buffers and clock gates, and
+the flop and SRAM clock pins, has a transition of at most 60 ps at SS, TT and
+FF in both modes, as both SDCs state with ``set_max_transition 60
+-clock_path``. The worst pin reads 49.6 ps at SS, 41.6 ps at TT and 38.6 ps at
+FF, a flop clock pin (``make clock-slew``, ``signoff_8``). The limit bounds the
+block's own trees, from the buffer beside each clock pin. The transition at
+the clock pins themselves is the chip's, and the views were written at the
+transition that a ``BUFx2_ASAP7_75t_R`` gives there.
 
 The ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs give the latest
 and earliest clock arrival over all register and SRAM clock pins, from the
 pin, at the transition that a ``BUFx2_ASAP7_75t_R`` gives on the pin's load and
 without derating. The earliest pin of ``core_clk`` in the functional mode is
 an SRAM's. In the shift mode the SRAM clocks are stopped, so the shift views
-give 232.8 / 252.1 ps (SS) and 138.6 / 144.2 ps (FF) there. The flop columns
+give 244.3 / 267.0 ps (SS) and 147.8 / 151.8 ps (FF) there. The flop columns
 lie higher because they include the port driver's own delay and the derating.
 The setup, hold and clock-to-output arcs already contain each register's own
 clock latency, so a chip timer needs the tree arcs only for reports and to
-balance its clock tree.
+balance its clock tree. Release 1.2 moved the latest ``core_clk`` arc by
++3.6 / +7.9 ps at SS against release 1.1 and the earliest by +1.0 / +16.0 ps.
 
 Port budgets
 ------------
@@ -340,25 +352,25 @@ worst differences, model minus netlist, in ps:
      - Output, earliest
    * - ``scan_in``, ``scan_en``
      - SS / FF
-     - -4.8 / -3.9
-     - +1.8 / +2.8
+     - -1.6 / -0.6
+     - -0.8 / -0.4
      -
      -
    * - ``reg_*``, ``cfg_rst_n``
      - SS / FF
-     - -3.6 / +3.5
-     - -6.9 / -4.8
-     - -3.9 / -2.6
-     - +3.5 / +2.2
+     - +6.5 / +6.2
+     - -9.0 / -7.1
+     - -4.5 / -3.8
+     - -1.8 / -3.2
    * - ``cand_*``
      - SS / FF
-     - -4.8 / -3.7
-     - -4.3 / -3.3
-     - +2.2 / +2.9
-     - +4.7 / +3.6
+     - +2.8 / +3.9
+     - -5.4 / -5.2
+     - -0.3 / -0.4
+     - +1.4 / +0.2
    * - ``core_rst_n`` (recovery)
      - SS / FF
-     - -4.8 / -3.9
+     - -1.6 / -0.6
      -
      -
      -
@@ -366,24 +378,27 @@ worst differences, model minus netlist, in ps:
      - SS / FF
      -
      -
-     - +2.1 / +2.6
-     - +4.5 / +3.4
+     - -3.3 / -2.6
+     - +1.5 / -2.1
    * - ``scan_out``
      - SS / FF
      -
      -
-     - +2.3 / +2.9
-     - +4.9 / +3.8
+     - -0.3 / -0.4
+     - +1.8 / +0.5
 
-Both modes give the same figures except ``core_rst_n``, which reads -3.6 and
--2.6 ps in the shift views. The comparison allows 8 ps either way, the hold
-uncertainty that the block was closed with, which is under 1% of the core
-period. The largest miss, 6.9 ps of hold that the model does not ask of
-``reg_wdata`` at SS, is close to that, so the chip should keep its own hold
-uncertainty on the register port. A model that differs more, or a port
-missing on either side, fails the comparison. The views of release 1.0 were
-up to 42 ps late on the earliest clock-to-output, which is optimistic for
-hold at the chip.
+Both modes give the same figures but for ``scan_in`` and ``scan_en`` hold,
+-0.9 and -0.5 ps in the shift views. The comparison allows 8 ps either way,
+the hold uncertainty that the block was closed with, which is under 1% of the
+core period. Two ports of release 1.2 miss it: ``reg_wdata[23]`` and
+``reg_wdata[27]`` ask 9.0 and 8.4 ps less hold at SS in the views than flat
+timing gives, so the comparison fails on them (``signoff/pending``). Each
+port reaches its input buffer over about 47 um of wire (10.9 and 10.3 fF),
+and the view times that wire as a lumped load behind the ``BUFx2``. The chip
+should keep its own hold uncertainty on the register port and add 1 ps on
+these two inputs. A model that differs more, or a port missing on either
+side, fails the comparison. The views of release 1.0 were up to 42 ps late on
+the earliest clock-to-output, which is optimistic for hold at the chip.
 
 Resets
 ------
@@ -407,7 +422,7 @@ synchronizer.
 Scan
 ----
 
-The block has full scan in 8 chains (``signoff_6``). In the shift mode
+The block has full scan in 8 chains (``signoff_8``). In the shift mode
 ``test_mode`` is 1 and both clocks run at 100 MHz and in phase from their own
 ports (the interface note, Modes). ``scan_en`` is 1 while the chains shift and
 is timed as a port of that mode, so the tester may change it between shift and
@@ -482,18 +497,21 @@ Power
      - Value
      - Source
    * - Power on the workload
-     - 49.92 mW
-     - ``signoff_6``
+     - 50.27 mW
+     - ``signoff_8``
+   * - of which in the clock trees
+     - 7.38 mW
+     - ``signoff_8``
    * - of which in the SRAMs
      - 24.2 mW
-     - ``signoff_6``
+     - ``signoff_8``
    * - TT leakage after Vt recovery
-     - 1.2448 mW on the workload's activity, 1.2387 mW with none, of which
+     - 1.2383 mW on the workload's activity, 1.2328 mW with none, of which
        1.1601 mW in the SRAMs
-     - ``make vt-report``, ``signoff_6``
+     - ``make vt-report``, ``signoff_8``
    * - 24 copies on the workload
-     - 1.20 W, about 1.71 A at 0.7 V
-     - derived from ``signoff_6``
+     - 1.21 W, about 1.72 A at 0.7 V
+     - derived from ``signoff_8``
 
 Estimates from typical SRAM views
 ---------------------------------
@@ -503,7 +521,7 @@ following therefore rest on estimates:
 
 - every timing arc of the Liberty views through an SRAM, and the setup and hold
   figures of paths through the SRAMs, which carry 10% derating either way,
-- the 24.2 mW of SRAM power and its share of the 49.92 mW,
+- the 24.2 mW of SRAM power and its share of the 50.27 mW,
 - the IR drop, which took 2 mW per SRAM,
 - the SRAM layout, which is empty in the GDS and given only by the kit's LEF.
 

@@ -366,11 +366,8 @@ SDCs carry the limit as ``set_max_transition 60 -clock_path``.
   ahead of the flops, which eases hold at their inputs.
 - After the tree, every clock net is estimated at SS and repaired to 45 ps by
   a stronger driver of the same family, or by a copy of the driver beside the
-  far half of its loads. Global routing repeats the first of the two on the
-  routed estimate.
-- Going down the tree, a cell whose flops all arrive late of the median
-  ``core_clk`` arrival gets a faster Vt, and one whose flops all arrive early
-  a slower one, to bring the flops within a 44 ps window where Vt steps reach.
+  far half of its loads. The estimate reads leaf wires short against the
+  routed ones, hence the 15 ps below the limit.
 - After detailed routing, every clock-tree pin is read at SS with extracted
   parasitics, and a net with a pin over 60 ps gets its driver swapped to SLVT.
   ``make clock-slew`` reads every pin at SS, TT and FF in both modes.

@@ -201,3 +201,46 @@ signoff run, written by ``signoff run --record``.
      - 0
      - 7,890.3
      - ``release_2.rst``
+   * - tree_1
+     - 06d8880
+     - clock trees rebuilt from the placed database of release 1.1, judged
+       at the tree stage and global route
+     - +2.3 (global route)
+     - 0
+     - +15.0 (FF, global route)
+     - 0
+     - not routed
+     - 7,897.2
+     - ``tree_1.rst``
+   * - signoff_8
+     - 06d8880
+     - one make signoff beside the locked limits, SIGNOFF PASS with
+       ``rebuilt``; Liberty comparison failed on two ports
+     - +31.0
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 7,897.2
+     - ``signoff_8.rst``
+   * - repeat_2
+     - 06d8880
+     - a second make signoff of the same commit, equal DEF checksums at every
+       stage
+     - +31.0
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 7,897.2
+     - ``repeat_2.rst``
+   * - release_3
+     - 06d8880
+     - ``signoff run --release`` on the ``signoff_8`` database
+     - +31.0
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 7,897.2
+     - ``release_3.rst``

@@ -139,8 +139,10 @@ attempts, each judged at the tree stage:
      - 58.8
      - 2,850
      - yes
-   * - the same, with each leaf driver one Vt step faster when its flops lie
-       over 22 ps after the median, or slower when they lie as far before
+   * - the same, with the repair copying a driver once it is a ``BUFx16f``
+       instead of a ``BUFx24``, and each leaf driver one Vt step faster when
+       its flops lie over 22 ps after the median, or slower when they lie as
+       far before
      - 55.7
      - 2,877
      - no
@@ -154,6 +156,8 @@ tree, since each gated branch carries an RVT clock gate and one more level.
 Same-size Vt steps move a leaf by 4 to 12 ps, and a step on a shared driver
 moves flops on both sides of the median. The second attempt gained 3 ps for
 27 more hold buffers, so the design keeps the first. The goal stays open.
+The second attempt also left the tree-stage cell area where it was (7,860.6
+against 7,860.7 um2), so copying sooner does not pay for the larger copies.
 
 Not checked
 -----------
