@@ -63,7 +63,7 @@ $(BUILD)/synth.sum: $(RTL) $(BUILD)/synth_settings.txt
 $(BUILD)/floorplan.sum: flow/floorplan.tcl flow/pin_order.txt $(COMMON) $(BUILD)/synth.odb
 $(BUILD)/pdn.sum: flow/pdn.tcl $(COMMON) $(BUILD)/floorplan.odb
 $(BUILD)/scan.sum: flow/scan_swap.tcl $(COMMON) $(BUILD)/pdn.odb
-$(BUILD)/global_place.sum: flow/global_place.tcl $(COMMON) $(BUILD)/scan.odb
+$(BUILD)/global_place.sum: flow/global_place.tcl flow/port_buffers.tcl $(COMMON) $(BUILD)/scan.odb
 $(BUILD)/scan_stitch.sum: flow/scan_stitch.tcl $(COMMON) $(BUILD)/global_place.odb
 $(BUILD)/repair.sum: flow/repair.tcl $(COMMON) $(BUILD)/scan_stitch.odb
 $(BUILD)/detail_place.sum: flow/detail_place.tcl $(COMMON) $(BUILD)/repair.odb
@@ -281,4 +281,4 @@ clean_flow:
 
 include tests.mk
 include own.mk
-include trial.mk liberty.mk scan.mk slew.mk tree.mk picture.mk
+include trial.mk liberty.mk scan.mk slew.mk tree.mk picture.mk grid.mk

@@ -28,6 +28,7 @@ foreach bterm [$block getBTerms] {
 if {[llength $unbuffered]} {
     error "ports without a buffer: $unbuffered"
 }
+source [file dirname [info script]]/port_buffers.tcl
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal $flow(MIN_ROUTING_LAYER)-$flow(MAX_ROUTING_LAYER) \
@@ -130,6 +131,7 @@ puts $stream [format "global placement time  %.0f s" $seconds]
 puts $stream [format "standard cells         %d" $cell_count]
 puts $stream [format "cell area              %.1f um2" $cell_area]
 puts $stream [format "worst setup slack ss   %.1f ps" [sta::worst_slack -corner ss -max]]
+puts $stream [format "port buffers           %d, farthest %.2f um from its pin" $port_buffer_count $worst_wire]
 puts $stream [format "register port region   %.3f %.3f %.3f %.3f um, %d cells of %.1f um2" \
     $port_west $port_south $port_east $port_north [llength $port_members] $port_area]
 close $stream

@@ -166,11 +166,9 @@ if {[llength $chains] != $flow(SCAN_CHAINS)} {
 }
 
 # STITCHING
-# SI leaves its tie cell and takes the previous flop's QN. Each scan input
-# gets a port buffer, and each scan output's port buffer takes the last QN in
-# place of the tie cell that synthesis left there.
-set vt [lindex [split [lindex $flow(TIELO_CELL_AND_PORT) 0] _] end]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_$vt]
+# SI leaves its tie cell and takes the previous flop's QN. The first flop
+# takes the scan input's port buffer, and each scan output's port buffer takes
+# the last QN in place of the tie cell that synthesis left there.
 set dropped_nets {}
 set unused_outputs 0
 
@@ -179,14 +177,11 @@ puts $stream [format "%-5s %-8s %-60s %-8s %-13s %s" chain position flop clock l
 set lengths {}
 for {set chain 0} {$chain < $flow(SCAN_CHAINS)} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
-    set port_net [$port getNet]
-    set pin_box [[lindex [$port getBPins] 0] getBBox]
-    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
-    $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block scan_in_net_$chain]
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
+    set iterms [[$port getNet] getITerms]
+    if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        error "scan_in\[$chain\] has no port buffer"
+    }
+    set net [[[[lindex $iterms 0] getInst] findITerm Y] getNet]
 
     set order {}
     foreach unit [lindex $chains $chain] {
