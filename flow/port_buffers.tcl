@@ -30,6 +30,10 @@ for {set chain 0} {$chain < $flow(SCAN_CHAINS)} {incr chain} {
     [$buffer findITerm Y] connect [odb::dbNet_create $block scan_in_net_$chain]
 }
 
+# global_connect skips cells marked don't-touch, so the new buffers are joined
+# to the supplies first.
+global_connect
+
 # PORTS AND THEIR BUFFERS
 set port_buffers {}
 foreach bterm [$block getBTerms] {
