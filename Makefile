@@ -66,7 +66,7 @@ $(BUILD)/scan.sum: flow/scan_swap.tcl $(COMMON) $(BUILD)/pdn.odb
 $(BUILD)/global_place.sum: flow/global_place.tcl flow/port_buffers.tcl $(COMMON) $(BUILD)/scan.odb
 $(BUILD)/scan_stitch.sum: flow/scan_stitch.tcl $(COMMON) $(BUILD)/global_place.odb
 $(BUILD)/repair.sum: flow/repair.tcl $(COMMON) $(BUILD)/scan_stitch.odb
-$(BUILD)/detail_place.sum: flow/detail_place.tcl $(COMMON) $(BUILD)/repair.odb
+$(BUILD)/detail_place.sum: flow/detail_place.tcl flow/check_port_buffers.tcl $(COMMON) $(BUILD)/repair.odb
 $(BUILD)/cts.sum: flow/cts.tcl flow/clock_nets.tcl $(COMMON) $(BUILD)/placed.odb
 $(BUILD)/global_route.sum: flow/global_route.tcl $(COMMON) $(BUILD)/cts.odb
 $(BUILD)/detail_route.sum: flow/detail_route.tcl $(COMMON) $(BUILD)/grouted.odb

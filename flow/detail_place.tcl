@@ -9,6 +9,7 @@ set start [clock milliseconds]
 detailed_placement
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 check_placement -verbose -report_file_name $build/reports/check_placement.txt
+source [file dirname [info script]]/check_port_buffers.tcl
 
 # CHECKS
 global_connect
@@ -25,6 +26,7 @@ puts $stream [format "standard cells           %d" $cell_count]
 puts $stream [format "cell area                %.1f um2" $cell_area]
 puts $stream [format "worst setup slack ss     %.1f ps" [sta::worst_slack -corner ss -max]]
 puts $stream [format "total negative slack ss  %.1f ps" [sta::total_negative_slack -corner ss -max]]
+puts $stream [format "farthest port buffer     %.2f um" $port_buffer_far]
 close $stream
 puts [exec cat $build/reports/detail_place.txt]
 

@@ -7,6 +7,11 @@
 # with short wires read within 1.7 ps. A wire of at most 5 um keeps that part
 # near 1 ps, well inside the 8 ps tolerance. The clock ports keep the
 # buffers that the clock tree stage puts beside them.
+#
+# The buffers are not marked don't-touch, since odb then refuses the scan
+# output's reconnection at stitching and a hold buffer at their inputs. The
+# repairs never resized a port buffer in release 1.2, and the detailed
+# placement stage checks that each is still in place.
 set max_port_wire 5.0
 set search_rows 4
 
@@ -29,10 +34,6 @@ for {set chain 0} {$chain < $flow(SCAN_CHAINS)} {incr chain} {
     [$buffer findITerm A] connect [$port getNet]
     [$buffer findITerm Y] connect [odb::dbNet_create $block scan_in_net_$chain]
 }
-
-# global_connect skips cells marked don't-touch, so the new buffers are joined
-# to the supplies first.
-global_connect
 
 # PORTS AND THEIR BUFFERS
 set port_buffers {}
@@ -132,7 +133,6 @@ foreach entry $port_buffers {
     $inst setOrient [$row getOrient]
     $inst setLocation $x [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
     lset taken $index [concat [lindex $taken $index] [list [list $x [expr {$x + $width}]]]]
     set worst_wire [expr {max($worst_wire, $distance / $micron)}]
 }
