@@ -226,3 +226,18 @@ proc report_clock_arrival {file} {
     }
     close $stream
 }
+
+# PORT BUFFERS
+# The buffer that each signal port drives or is driven by, found by query.
+# They are held don't-touch from their placement to the swaps after routing.
+proc hold_port_buffers {hold} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$net getName] in {core_clk cfg_clk}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            [$iterm getInst] setDoNotTouch $hold
+        }
+    }
+}

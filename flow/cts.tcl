@@ -187,7 +187,9 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100
+hold_port_buffers 0
 repair_timing -hold -hold_margin $flow(HOLD_MARGIN)
+hold_port_buffers 1
 detailed_placement
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 check_placement -verbose -report_file_name $build/reports/check_placement.txt

@@ -116,6 +116,7 @@ foreach inst $port_members {
     set y [expr {[$core yMin] + round(([$box yMin] - $low_y) * $inner_y / double(max(1, $high_y - $low_y)))}]
     $inst setLocation $x $y
 }
+
 estimate_parasitics -placement
 
 # CHECKS

@@ -119,6 +119,13 @@ close $stream
 if {!$pins} {
     error "$stem.voltage.csv holds no pin"
 }
+# With every level above the rails ideal, no SRAM pin drops at all.
+if {$worst_macro_at eq ""} {
+    set worst_macro_at none
+}
+if {$worst_cell_at eq ""} {
+    set worst_cell_at none
+}
 set out [open $stem.txt w]
 puts $out "net $net_name"
 puts $out "ideal [join $ideal ,]"

@@ -8,10 +8,11 @@
 # near 1 ps, well inside the 8 ps tolerance. The clock ports keep the
 # buffers that the clock tree stage puts beside them.
 #
-# The buffers are not marked don't-touch, since odb then refuses the scan
-# output's reconnection at stitching and a hold buffer at their inputs. The
-# repairs never resized a port buffer in release 1.2, and the detailed
-# placement stage checks that each is still in place.
+# The buffers are also held don't-touch up to routing, because the repairs
+# would otherwise resize some of them in place, and a fixed cell that grows
+# cannot be legalized. The hold is lifted around hold repair, which may put a
+# buffer between a port and its buffer, and for the Vt swaps after routing,
+# since odb refuses both on a don't-touch cell (hold_port_buffers).
 set max_port_wire 5.0
 set search_rows 4
 
@@ -34,6 +35,9 @@ for {set chain 0} {$chain < $flow(SCAN_CHAINS)} {incr chain} {
     [$buffer findITerm A] connect [$port getNet]
     [$buffer findITerm Y] connect [odb::dbNet_create $block scan_in_net_$chain]
 }
+
+# global_connect skips don't-touch cells, so the supplies are joined first.
+global_connect
 
 # PORTS AND THEIR BUFFERS
 set port_buffers {}
@@ -133,6 +137,7 @@ foreach entry $port_buffers {
     $inst setOrient [$row getOrient]
     $inst setLocation $x [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
     lset taken $index [concat [lindex $taken $index] [list [list $x [expr {$x + $width}]]]]
     set worst_wire [expr {max($worst_wire, $distance / $micron)}]
 }
