@@ -10,9 +10,10 @@
 #
 # The buffers are also held don't-touch up to routing, because the repairs
 # would otherwise resize some of them in place, and a fixed cell that grows
-# cannot be legalized. The hold is lifted around hold repair, which may put a
-# buffer between a port and its buffer, and for the Vt swaps after routing,
-# since odb refuses both on a don't-touch cell (hold_port_buffers).
+# cannot be legalized. Hold repair and odb's master swap refuse a don't-touch
+# cell, so the hold is lifted around them (hold_port_buffers). The port nets
+# themselves stay don't-touch, or hold repair puts its buffers between the
+# pin and the port buffer.
 set max_port_wire 5.0
 set search_rows 4
 
@@ -138,6 +139,7 @@ foreach entry $port_buffers {
     $inst setLocation $x [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
+    [[$block findBTerm $name] getNet] setDoNotTouch 1
     lset taken $index [concat [lindex $taken $index] [list [list $x [expr {$x + $width}]]]]
     set worst_wire [expr {max($worst_wire, $distance / $micron)}]
 }
