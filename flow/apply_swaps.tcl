@@ -8,7 +8,6 @@ read_db $build/$::env(SWAP_FROM)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set count 0
-hold_port_buffers 0
 # The names keep the backslashes that the database gives to brackets, so the
 # lines are split on blanks and not read as Tcl lists.
 foreach line [split [string trim [exec cat $swaps]] \n] {

@@ -228,16 +228,134 @@ proc report_clock_arrival {file} {
 }
 
 # PORT BUFFERS
-# The buffer that each signal port drives or is driven by, found by query.
-# They are held don't-touch from their placement to the swaps after routing.
-proc hold_port_buffers {hold} {
-    foreach bterm [[ord::get_db_block] getBTerms] {
+# Every signal port's buffer sits in the lowest rows beside its pin and is
+# fixed. The Liberty views model a port as a lumped pin capacitance, which does
+# not follow a long wire between the pin and its first cell: at SS,
+# reg_wdata[23] read 9.0 ps of input hold off flat timing over 47 um of port
+# wire (10.9 fF), about 0.2 ps per micron, while ports with short wires read
+# within 1.7 ps. A wire of at most 5 um keeps that part near 1 ps, well inside
+# the 8 ps tolerance. The clock ports have the buffers of the clock tree stage.
+#
+# The repairs resize some of these buffers in place, and a fixed cell that
+# grows overlaps its neighbour. So every legalization places them again first,
+# each at the free spot nearest its pin, counted as the Manhattan distance
+# from the pin's centre to the buffer's centre, with one free site on each
+# side for pin access. They are not don't-touch, since the repairs then stop
+# at their pins.
+proc port_buffer_list {} {
+    set block [ord::get_db_block]
+    set buffers {}
+    foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$net getName] in {core_clk cfg_clk}} {
             continue
         }
-        foreach iterm [$net getITerms] {
-            [$iterm getInst] setDoNotTouch $hold
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} {
+            error "[$bterm getName] reaches [llength $iterms] cell pins, one port buffer expected"
+        }
+        set inst [[lindex $iterms 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            error "[$bterm getName] reaches [$inst getName], which is no buffer"
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend buffers [list [expr {([$box xMin] + [$box xMax]) / 2}] [$bterm getName] \
+            [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+    }
+    return [lsort -integer -index 0 [lsort -index 1 $buffers]]
+}
+
+proc span_is_free {spans low high} {
+    foreach span $spans {
+        if {$low < [lindex $span 1] && $high > [lindex $span 0]} {
+            return 0
         }
     }
+    return 1
+}
+
+proc place_port_buffers {} {
+    global flow
+    set max_wire 5.0
+    set search_rows 4
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set buffers [port_buffer_list]
+    set own {}
+    foreach entry $buffers {
+        dict set own [lindex $entry 3] 1
+    }
+
+    # FREE SITES
+    set rows {}
+    foreach row [$block getRows] {
+        lappend rows [list [[$row getBBox] yMin] $row]
+    }
+    set rows [lrange [lsort -integer -index 0 $rows] 0 [expr {$search_rows - 1}]]
+    set site_width [[[lindex $rows 0 1] getSite] getWidth]
+    set halo [expr {round($flow(MACRO_HALO) * $micron)}]
+    set taken {}
+    foreach entry $rows {
+        set row_box [[lindex $entry 1] getBBox]
+        set spans {}
+        foreach inst [$block getInsts] {
+            if {![$inst isFixed] || [dict exists $own $inst]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set grow [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+            if {[$box yMin] - $grow < [$row_box yMax] && [$box yMax] + $grow > [$row_box yMin]} {
+                lappend spans [list [expr {[$box xMin] - $grow}] [expr {[$box xMax] + $grow}]]
+            }
+        }
+        lappend taken $spans
+    }
+
+    # PLACEMENT
+    set worst 0.0
+    set limit [expr {round($max_wire * $micron)}]
+    foreach entry $buffers {
+        lassign $entry pin_x name pin_y inst
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set best {}
+        for {set index 0} {$index < [llength $rows]} {incr index} {
+            set row_box [[lindex $rows $index 1] getBBox]
+            set origin [$row_box xMin]
+            set distance_y [expr {abs([$row_box yMin] + $height / 2 - $pin_y)}]
+            set start [expr {$origin + round(double($pin_x - $width / 2 - $origin) / $site_width) * $site_width}]
+            for {set step 0} {$step * $site_width + $distance_y <= $limit} {incr step} {
+                foreach x [list [expr {$start - $step * $site_width}] [expr {$start + $step * $site_width}]] {
+                    if {$x < $origin || $x + $width > [$row_box xMax]} {
+                        continue
+                    }
+                    set distance [expr {abs($x + $width / 2 - $pin_x) + $distance_y}]
+                    if {$distance > $limit || ($best ne "" && $distance >= [lindex $best 0])} {
+                        continue
+                    }
+                    if {[span_is_free [lindex $taken $index] [expr {$x - $site_width}] \
+                            [expr {$x + $width + $site_width}]]} {
+                        set best [list $distance $index $x]
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no free site within $max_wire um of $name"
+        }
+        lassign $best distance index x
+        set row [lindex $rows $index 1]
+        $inst setPlacementStatus PLACED
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        lset taken $index [concat [lindex $taken $index] [list [list $x [expr {$x + $width}]]]]
+        set worst [expr {max($worst, $distance / $micron)}]
+    }
+    return $worst
+}
+
+proc legalize {} {
+    place_port_buffers
+    detailed_placement
 }

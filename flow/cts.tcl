@@ -57,7 +57,7 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
-detailed_placement
+legalize
 
 # MACRO CLOCK GATES BACK ON THE TREE
 # Each gate is upsized to drive its SRAM pin, and takes the clock from the
@@ -175,7 +175,7 @@ foreach port {core_clk cfg_clk} {
 # so the nets are repaired to a target below the limit.
 repair_clock_slew $flow(CLOCK_SLEW_TARGET) 6 $build/reports/cts_clock_slew.txt
 puts [exec tail -n 1 $build/reports/cts_clock_slew.txt]
-detailed_placement
+legalize
 
 # POST-TREE CONSTRAINTS
 # The port budgets count from the mean clock arrival, so the constraints are
@@ -187,10 +187,8 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100
-hold_port_buffers 0
 repair_timing -hold -hold_margin $flow(HOLD_MARGIN)
-hold_port_buffers 1
-detailed_placement
+legalize
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 check_placement -verbose -report_file_name $build/reports/check_placement.txt
 

@@ -6,7 +6,7 @@ load_stage repair.odb
 # in an order that follows memory addresses, so one placement mirrored 19,044
 # cells in one run and 19,045 in the next, and the builds parted from there.
 set start [clock milliseconds]
-detailed_placement
+legalize
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 check_placement -verbose -report_file_name $build/reports/check_placement.txt
 source [file dirname [info script]]/check_port_buffers.tcl

@@ -28,10 +28,8 @@ global_route -start_incremental
 set_max_fanout 48 [current_design]
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100
-hold_port_buffers 0
 repair_timing -hold -hold_margin $flow(HOLD_MARGIN)
-hold_port_buffers 1
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/reports/global_route_incremental.rpt
 estimate_parasitics -global_routing
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]

@@ -218,13 +218,10 @@ for {set chain 0} {$chain < $flow(SCAN_CHAINS)} {incr chain} {
     if {$out_driver eq "NULL" || ![string match BUF* [[[$out_driver getInst] getMaster] getName]]} {
         error "scan_out\[$chain\] has no port buffer"
     }
-    set out_buffer [$out_driver getInst]
-    set out_input [$out_buffer findITerm A]
+    set out_input [[$out_driver getInst] findITerm A]
     lappend dropped_nets [$out_input getNet]
-    $out_buffer setDoNotTouch 0
     $out_input disconnect
     $out_input connect $net
-    $out_buffer setDoNotTouch 1
 }
 close $stream
 
