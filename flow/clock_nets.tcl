@@ -136,6 +136,14 @@ proc clone_driver {net index} {
         lappend far [lindex $loads [lindex $key 1]]
     }
 
+    return [copy_driver $net $far $index]
+}
+
+# The loads in far move to a copy of the net's driver, placed at their
+# centre, with the same inputs.
+proc copy_driver {net far index} {
+    set block [ord::get_db_block]
+    set inst [[net_driver $net] getInst]
     set copy [odb::dbInst_create $block [$inst getMaster] "clkslew_$index"]
     set copy_net [odb::dbNet_create $block "clkslew_net_$index"]
     $copy_net setSigType CLOCK
@@ -224,4 +232,55 @@ proc repair_clock_slew {target passes report {parasitics placement} {clone 1}} {
     puts $stream [format "changes %d, clones %d, worst clock slew %.1f ps on %s" $changes $clones $worst $worst_net]
     close $stream
     return [list $changes $worst $worst_net]
+}
+
+# NETS ACROSS MACROS
+# Clock nets whose loads lie on both sides of a macro, across its short side
+# or its long one, each with the macro's centre line and the axis (1 for x,
+# 2 for y) across which the loads lie. The macros block M1 to M4, so the
+# router takes such a net round them, and the placement estimate, which runs
+# it straight, reads it short.
+proc nets_across_macros {halo} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set across {}
+    foreach entry [clock_tree_nets] {
+        set net [lindex $entry 0]
+        set driver [net_driver $net]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set low_x [tcl::mathfunc::min {*}$xs]
+        set high_x [tcl::mathfunc::max {*}$xs]
+        set low_y [tcl::mathfunc::min {*}$ys]
+        set high_y [tcl::mathfunc::max {*}$ys]
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {$low_x < $x1 && $high_x > $x2 && $low_y < $y2 && $high_y > $y1} {
+                lappend across [list $net [expr {($x1 + $x2) / 2}] 1]
+                break
+            }
+            if {$low_y < $y1 && $high_y > $y2 && $low_x < $x2 && $high_x > $x1} {
+                lappend across [list $net [expr {($y1 + $y2) / 2}] 2]
+                break
+            }
+        }
+    }
+    return $across
 }

@@ -170,6 +170,48 @@ foreach port {core_clk cfg_clk} {
     $buffer setPlacementStatus PLACED
 }
 
+# LEAVES ACROSS MACROS
+# A leaf whose loads lie on both sides of a macro is routed round it, which
+# the placement estimate does not see: one leaf over a pair of layer banks
+# read 66.8 ps at SS after routing, against under 45 ps here. The loads on
+# the far side of the macro's centre line from the driver move to a copy of
+# the driver, and a part that still crosses a macro is split again.
+set split_leaves {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set crossing 0
+    foreach entry [nets_across_macros $halo] {
+        lassign $entry net centre axis
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [clock_cell [[$iterm getInst] getMaster]]} {
+                set leaf 0
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
+        incr crossing
+        set driver [net_driver $net]
+        set side [expr {[lindex [$driver getAvgXY] $axis] < $centre}]
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                set position [$iterm getAvgXY]
+                if {([lindex $position $axis] < $centre) != $side} {
+                    lappend far [list $iterm {*}[lrange $position 1 2]]
+                }
+            }
+        }
+        if {[llength $far] && [copy_driver $net $far across_[expr {[llength $split_leaves] + 1}]]} {
+            lappend split_leaves [$net getName]
+        }
+    }
+    puts "leaves across macros, pass $pass: $crossing"
+    if {!$crossing} {
+        break
+    }
+}
+
 # CLOCK SLEW REPAIR
 # The estimate at this stage reads leaf wires short against the routed ones,
 # so the nets are repaired to a target below the limit.
@@ -209,6 +251,7 @@ puts $stream [format "worst setup slack ss     %.1f ps" [sta::worst_slack -corne
 puts $stream [format "total negative slack ss  %.1f ps" [sta::total_negative_slack -corner ss -max]]
 puts $stream [format "worst hold slack ss      %.1f ps" [sta::worst_slack -corner ss -min]]
 puts $stream [format "worst hold slack ff      %.1f ps" [sta::worst_slack -corner ff -min]]
+puts $stream [format "leaves split at macros   %d" [llength $split_leaves]]
 close $stream
 puts [exec cat $build/reports/cts.txt]
 
