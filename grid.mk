@@ -29,3 +29,9 @@ $(REPORTS)/grid_tracks.txt: scripts/grid_tracks.tcl $(GRID_ODB)
 	GRID_ODB=$(GRID_ODB) GRID_REPORT=$@ openroad -no_init -no_splash -exit -threads 2 scripts/grid_tracks.tcl \
 	  2>&1 | tee $(REPORTS)/grid_tracks.log; test $${PIPESTATUS[0]} -eq 0
 	cat $@
+
+# SELF-TEST
+.PHONY: grid-selftest
+
+grid-selftest:
+	scripts/grid_selftest.sh $(BUILD) build/grid_selftest

@@ -52,7 +52,7 @@ def solve(net, depth):
         return net, depth, None
     figures = {}
     for line in open(stem + ".txt"):
-        match = re.match(r"(worst_cell_mv|worst_macro_mv) ([0-9.]+) at (.*)$", line.strip())
+        match = re.match(r"(worst_cell_mv|worst_macro_mv) ([0-9.]+) at (.+)$", line.strip())
         if match:
             figures[match.group(1)] = (float(match.group(2)), match.group(3))
         match = re.match(r"instances (\d+) matched, (\d+) not in the database, ([0-9.]+) mW", line.strip())

@@ -2,6 +2,12 @@ include = "signoff/megrim_tag.limits.toml"
 design = "design.json"
 patience = 4
 
+# The block's share of the 2% static drop per rail. The chip's grid and bumps
+# take the other 0.8% up to the M9 straps.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.2
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
