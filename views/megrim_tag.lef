@@ -1711,14 +1711,30 @@ MACRO megrim_tag
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  156.88 1.071 158.48 110.169 ;
-        RECT  135.28 1.071 136.88 110.169 ;
-        RECT  113.68 1.071 115.28 110.169 ;
-        RECT  92.08 1.071 93.68 110.169 ;
-        RECT  70.48 1.071 72.08 110.169 ;
-        RECT  48.88 1.071 50.48 110.169 ;
-        RECT  27.28 1.071 28.88 110.169 ;
-        RECT  5.68 1.071 7.28 110.169 ;
+        RECT  167.58 1.071 169.38 110.169 ;
+        RECT  160.38 1.071 162.18 110.169 ;
+        RECT  153.18 1.071 154.98 110.169 ;
+        RECT  145.98 1.071 147.78 110.169 ;
+        RECT  138.78 1.071 140.58 110.169 ;
+        RECT  131.58 1.071 133.38 110.169 ;
+        RECT  124.38 1.071 126.18 110.169 ;
+        RECT  117.18 1.071 118.98 110.169 ;
+        RECT  109.98 1.071 111.78 110.169 ;
+        RECT  102.78 1.071 104.58 110.169 ;
+        RECT  95.58 1.071 97.38 110.169 ;
+        RECT  88.38 1.071 90.18 110.169 ;
+        RECT  81.18 1.071 82.98 110.169 ;
+        RECT  73.98 1.071 75.78 110.169 ;
+        RECT  66.78 1.071 68.58 110.169 ;
+        RECT  59.58 1.071 61.38 110.169 ;
+        RECT  52.38 1.071 54.18 110.169 ;
+        RECT  45.18 1.071 46.98 110.169 ;
+        RECT  37.98 1.071 39.78 110.169 ;
+        RECT  30.78 1.071 32.58 110.169 ;
+        RECT  23.58 1.071 25.38 110.169 ;
+        RECT  16.38 1.071 18.18 110.169 ;
+        RECT  9.18 1.071 10.98 110.169 ;
+        RECT  1.98 1.071 3.78 110.169 ;
     END
   END VSS
   PIN VDD
@@ -1726,14 +1742,30 @@ MACRO megrim_tag
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  167.68 1.071 169.28 110.169 ;
-        RECT  146.08 1.071 147.68 110.169 ;
-        RECT  124.48 1.071 126.08 110.169 ;
-        RECT  102.88 1.071 104.48 110.169 ;
-        RECT  81.28 1.071 82.88 110.169 ;
-        RECT  59.68 1.071 61.28 110.169 ;
-        RECT  38.08 1.071 39.68 110.169 ;
-        RECT  16.48 1.071 18.08 110.169 ;
+        RECT  171.18 1.071 172.98 110.169 ;
+        RECT  163.98 1.071 165.78 110.169 ;
+        RECT  156.78 1.071 158.58 110.169 ;
+        RECT  149.58 1.071 151.38 110.169 ;
+        RECT  142.38 1.071 144.18 110.169 ;
+        RECT  135.18 1.071 136.98 110.169 ;
+        RECT  127.98 1.071 129.78 110.169 ;
+        RECT  120.78 1.071 122.58 110.169 ;
+        RECT  113.58 1.071 115.38 110.169 ;
+        RECT  106.38 1.071 108.18 110.169 ;
+        RECT  99.18 1.071 100.98 110.169 ;
+        RECT  91.98 1.071 93.78 110.169 ;
+        RECT  84.78 1.071 86.58 110.169 ;
+        RECT  77.58 1.071 79.38 110.169 ;
+        RECT  70.38 1.071 72.18 110.169 ;
+        RECT  63.18 1.071 64.98 110.169 ;
+        RECT  55.98 1.071 57.78 110.169 ;
+        RECT  48.78 1.071 50.58 110.169 ;
+        RECT  41.58 1.071 43.38 110.169 ;
+        RECT  34.38 1.071 36.18 110.169 ;
+        RECT  27.18 1.071 28.98 110.169 ;
+        RECT  19.98 1.071 21.78 110.169 ;
+        RECT  12.78 1.071 14.58 110.169 ;
+        RECT  5.58 1.071 7.38 110.169 ;
     END
   END VDD
   OBS
