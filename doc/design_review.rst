@@ -333,3 +333,58 @@ them from the clock tree stage on. The placed database is unchanged.
      - low
      - ``make tree-report`` classes every hold buffer by the path it sits on.
      - ``make tree-report-selftest``
+   * - 35
+     - The block dropped 1.82% on VDD and 1.67% on VSS from its M9 straps to
+       the weight RAM's supply pins, which left the chip's grid 1.3 mV of the
+       2% to feed 24 copies. M8 and M9 took 4.8 mV of it with 1.6 um straps
+       every 21.6 um, though they carry no signal.
+     - high
+     - The 2% is split, 1.2% to the block and 0.8% to the chip, and a goal
+       in the sign-off configuration holds the block to 1.2%. M8 and M9 straps
+       are 1.8 um wide every 7.2 um, and the weight RAM has wider M5 straps and
+       its own M6 straps joined to M7.
+     - signoff's ``ir`` check and its 1.2% goal, ``make ir-levels``, run
+       ``grid_1``
+   * - 36
+     - Two ports reached their input buffers over about 47 um of wire, which
+       the Liberty views' lumped pin capacitance does not follow, so their
+       input hold read 9.0 and 8.4 ps off flat timing at SS, against the 8 ps
+       tolerance. Any port whose buffer is placed far from its pin can do the
+       same.
+     - medium
+     - Every signal port's buffer is placed within 5 um of its pin and fixed
+       before global placement.
+     - ``make lib-compare``, the ``global_place`` stage's report
+   * - 37
+     - Nothing counted the routing tracks that the grid takes, so a grid change
+       on M5 to M7 could not be weighed against its cost.
+     - low
+     - ``make grid-tracks`` reports the blocked track length per layer.
+     - ``make grid-tracks``
+   * - 38
+     - Timing-driven global placement and the repairs resize cells in place,
+       and resized two fixed port buffers (to ``BUFx12`` and ``BUFx3``) into
+       an overlap that legalization could not mend. Marking the buffers
+       don't-touch stopped repair_design and hold repair at their pins.
+     - medium
+     - Every legalization places the port buffers again first
+       (``legalize`` in ``flow/common.tcl``).
+     - the ``detail_place`` stage's placement and port buffer checks
+   * - 39
+     - With the port buffers free for hold repair, a trial put hold buffers
+       between the pin and the port buffer at 122 input ports, which would
+       bring back a long port wire.
+     - medium
+     - The port nets are held don't-touch, so hold buffers go after the port
+       buffer.
+     - ``make lib-compare``
+   * - 40
+     - The clock slew self-test failed on release 1.3 for faults of its own:
+       it looked up a leaf net whose name the SPEF escapes differently from
+       the database, and its ``BUFx2`` weak driver kept a 20-flop leaf at
+       41 ps at FF, under the limit it was meant to break.
+     - low
+     - Names are compared without escapes, the largest flop leaf is taken
+       when the worst flop's leaf is small, and the weak driver is
+       ``HB1xp67``.
+     - ``make clock-slew-selftest`` (run ``repeat_3``)

@@ -8,13 +8,12 @@ views in ``build/handoff/``, lists each with its size, sha256 and the commit
 that built it in ``MANIFEST.txt``, and reads every view back with the tool that
 consumes it (``readback.txt``). ``make signoff`` builds the folder as well.
 
-These notes go with release 1.2, commit 06d8880, whose clock trees
-were rebuilt to a 60 ps transition limit from the placed database of release
-1.1. The netlist and the layout differ from release 1.1 from the clock tree
-stage on, and every view is rebuilt. Figures of the design are from run
-``signoff_8`` (``runs/signoff_8.rst``) of that commit unless a row names
-another source, with the read-back, the routing trial and the Liberty
-comparison.
+These notes go with release 1.3, commit f34bddd. Its power grid is sized for
+a 1.2% share of the static drop, its signal ports have their buffers beside
+the pins, and the layout is new from the grid stage on, so every view is
+rebuilt. Figures of the design are from run ``signoff_9`` of that commit
+unless a row names another source, with the read-back, the routing trial and
+the Liberty comparison.
 The abstract and the Liberty views are also committed under ``views/``, and
 signoff checks that ``make signoff`` rebuilds them.
 
@@ -112,18 +111,18 @@ router applies to an obstruction. Only the pin's own M5 wire lies inside its
 window. The via layers and the Pad layer carry no obstruction.
 
 ``make trial`` checks this at the chip level. It places two copies 194.4 um
-apart in x (nine M9 pitches, an 18.36 um channel), brings every signal pin of
+apart in x (27 M9 pitches of 7.2 um, an 18.36 um channel), brings every signal pin of
 both to a port on the top's south edge, and routes with OpenROAD's global and
 detailed routers. All 424 pins were connected with no router violation and no
 top-level wire over an obstruction (``runs/trial_1.rst``). We recommend the
-same x pitch, or another multiple of 21.6 um, for the 24 copies.
+same x pitch, or another multiple of 7.2 um, for the 24 copies.
 
 Supplies
 --------
 
 The supplies leave the block as M9 straps over its full height. Inside, M1 and
-M2 rails, M5 to M7 straps and an M8 and M9 mesh of 21.6 um pitch carry them
-down to the cells.
+M2 rails, M5 to M7 straps and an M8 and M9 mesh of 7.2 um pitch per net carry
+them down to the cells.
 
 .. list-table::
    :header-rows: 1
@@ -136,51 +135,66 @@ down to the cells.
      - Extent, y (um)
    * - ``VDD``
      - M9
-     - 8
-     - 1.6
-     - 16.48 + 21.6 k, k = 0 to 7
+     - 24
+     - 1.8
+     - 5.58 + 7.2 k, k = 0 to 23
      - 1.071 to 110.169
    * - ``VSS``
      - M9
-     - 8
-     - 1.6
-     - 5.68 + 21.6 k, k = 0 to 7
+     - 24
+     - 1.8
+     - 1.98 + 7.2 k, k = 0 to 23
      - 1.071 to 110.169
 
-Sign-off fed each net over these pins, so the chip must connect all 16 straps.
-The abstract obstructs M9 over the whole outline, the straps included, and
-leaves V9 and the Pad layer free. The routing trial does not route supplies. The chip can land on the straps from Pad
-through V9, or run its own M9 stripes exactly over them. Copies whose x
-offsets differ by a multiple of 21.6 um keep their straps on one 21.6 um M9
+The block's drop analysis feeds each net over every one of these straps along
+its whole length, so the chip must connect all 48 straps, each along its
+length. The abstract obstructs M9 over the whole outline, the straps included,
+and leaves V9 and the Pad layer free. The routing trial does not route
+supplies. The chip can land on the straps from Pad through V9 arrays along
+each strap, or run its own M9 stripes exactly over them. Copies whose x
+offsets differ by a multiple of 7.2 um keep their straps on one 7.2 um M9
 pitch.
 
 Static IR drop
 --------------
 
+The specification allows each rail 2% (14 mV of 0.7 V) of static drop from
+the chip's supply to the cells. We split it between the levels, and the two
+drops add:
+
+- The block takes at most 1.2% (8.4 mV) from its M9 straps to the cell and
+  SRAM supply pins, at the workload's power with 2 mW added to each SRAM.
+- The chip's grid and bumps take at most 0.8% (5.6 mV) from the chip's supply
+  to every M9 strap of every copy.
+
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Drop in the block (``signoff_8``)
-     - Specification, per rail
-     - Left for the chip's grid at 0.7 V
+     - Block drop (``signoff_9``)
+     - Block share
+     - Chip share
+     - Current per copy
    * - ``VDD``
-     - 1.82% (12.7 mV)
-     - 2%
-     - 0.18% (1.3 mV)
+     - 0.59% (4.13 mV)
+     - 1.2% (8.4 mV)
+     - 0.8% (5.6 mV)
+     - 97.4 mA
    * - ``VSS``
-     - 1.67% (11.7 mV)
-     - 2%
-     - 0.33% (2.3 mV)
+     - 0.58% (4.09 mV)
+     - 1.2% (8.4 mV)
+     - 0.8% (5.6 mV)
+     - 97.4 mA
 
-The block's figure takes its M9 straps as ideal supplies, and the drop of the
-chip's grid up to the straps adds to it. If the chip holds each rail to the same
-2% from its own supply to the cells, its grid has only the remainder in the last
-column, with all 24 copies drawing at once (71.8 mA per copy at 50.27 mW and
-0.7 V). The block's analysis took 2 mW per SRAM as the specification gives
-for the grid. The workload puts 24.2 mW into the nine SRAMs, 2.7 mW each on
-average, so the SRAMs' share of the block's own drop may be larger than
-analysed.
+The workload draws 50.21 mW, 71.7 mA at 0.7 V. The grid analysis adds the
+specification's 2 mW to each SRAM, 18 mW over the nine, which gives the
+97.4 mA per copy above. With all 24 copies drawing at once, the chip must
+bring 2.34 A per rail to the straps and hold every strap within 5.6 mV of its
+supply. The block's drop lies mostly in the M1 and M2 rails between via
+stacks (3.1 mV of the 4.1 mV on ``VDD``) and in the SRAMs' own straps. The weight RAM in the
+north-west corner draws the most, so the straps at x below 20 um carry more
+than the average. Release 1.2 dropped 1.82% on ``VDD`` and 1.67% on ``VSS`` in
+the block, which left the chip 1.3 mV.
 
 Clocks
 ------
@@ -203,40 +217,40 @@ uncertainty and 5% OCV derating (10% on the SRAMs).
      - Liberty ``min_clock_tree_path``, rise / fall (func)
    * - ``core_clk``
      - SS
-     - 273.4 / 305.2 / 334.8
-     - 234.8 / 262.8 / 287.5
-     - 314.3 / 337.9
-     - 189.5 / 211.2
+     - 280.7 / 295.9 / 317.4
+     - 239.9 / 254.5 / 273.6
+     - 297.8 / 324.8
+     - 197.1 / 213.0
    * - ``core_clk``
      - FF
-     - 163.7 / 183.9 / 199.8
-     - 142.0 / 159.7 / 173.4
-     - 187.9 / 194.8
-     - 112.1 / 114.5
+     - 166.8 / 177.7 / 194.1
+     - 144.2 / 154.3 / 168.2
+     - 182.5 / 189.0
+     - 120.8 / 123.8
    * - ``cfg_clk``
      - SS
-     - 171.3 / 178.2 / 185.0
-     - 150.0 / 154.3 / 158.4
-     - 171.1 / 186.6
-     - 154.5 / 177.1
+     - 168.5 / 176.6 / 184.2
+     - 147.6 / 152.8 / 157.7
+     - 170.5 / 185.9
+     - 152.2 / 175.7
    * - ``cfg_clk``
      - FF
-     - 102.1 / 104.8 / 107.3
-     - 90.1 / 91.7 / 93.1
-     - 99.7 / 101.8
-     - 92.9 / 96.2
+     - 100.3 / 103.6 / 107.0
+     - 88.5 / 90.6 / 92.8
+     - 99.4 / 101.6
+     - 91.3 / 94.5
 
 The flop figures come from ``clock_skew_ss.txt`` and ``clock_skew_ff.txt`` of
-``signoff_8``, one corner per session, with the SDC's port driver and 5%
-derating. The ``core_clk`` flops spread over 61.4 ps late at SS. The 16 SRAM
-clock pins of ``core_clk`` are earlier, 209.7 to 271.9 ps late at SS, and each
+``signoff_9``, one corner per session, with the SDC's port driver and 5%
+derating. The ``core_clk`` flops spread over 36.7 ps late at SS. The 16 SRAM
+clock pins of ``core_clk`` are earlier, 220.3 to 239.0 ps late at SS, and each
 has a ``BUFx16f`` of its own beside it.
 
 Every pin of both trees, the port buffers, the buffers and clock gates, and
 the flop and SRAM clock pins, has a transition of at most 60 ps at SS, TT and
 FF in both modes, as both SDCs state with ``set_max_transition 60
--clock_path``. The worst pin reads 49.6 ps at SS, 41.6 ps at TT and 38.6 ps at
-FF, a flop clock pin (``make clock-slew``, ``signoff_8``). The limit bounds the
+-clock_path``. The worst pin reads 51.2 ps at SS, 43.9 ps at TT and 41.2 ps at
+FF, the input of a leaf buffer (``make clock-slew``, ``signoff_9``). The limit bounds the
 block's own trees, from the buffer beside each clock pin. The transition at
 the clock pins themselves is the chip's, and the views were written at the
 transition that a ``BUFx2_ASAP7_75t_R`` gives there.
@@ -246,12 +260,12 @@ and earliest clock arrival over all register and SRAM clock pins, from the
 pin, at the transition that a ``BUFx2_ASAP7_75t_R`` gives on the pin's load and
 without derating. The earliest pin of ``core_clk`` in the functional mode is
 an SRAM's. In the shift mode the SRAM clocks are stopped, so the shift views
-give 244.3 / 267.0 ps (SS) and 147.8 / 151.8 ps (FF) there. The flop columns
+give 249.6 / 272.5 ps (SS) and 150.1 / 154.4 ps (FF) there. The flop columns
 lie higher because they include the port driver's own delay and the derating.
 The setup, hold and clock-to-output arcs already contain each register's own
 clock latency, so a chip timer needs the tree arcs only for reports and to
-balance its clock tree. Release 1.2 moved the latest ``core_clk`` arc by
-+3.6 / +7.9 ps at SS against release 1.1 and the earliest by +1.0 / +16.0 ps.
+balance its clock tree. Release 1.3 moved the latest ``core_clk`` arc by
+-16.5 / -13.1 ps at SS against release 1.2 and the earliest by +7.6 / +1.8 ps.
 
 Port budgets
 ------------
@@ -352,25 +366,25 @@ worst differences, model minus netlist, in ps:
      - Output, earliest
    * - ``scan_in``, ``scan_en``
      - SS / FF
-     - -1.6 / -0.6
-     - -0.8 / -0.4
+     - -1.7 / -0.7
+     - -0.7 / -0.3
      -
      -
    * - ``reg_*``, ``cfg_rst_n``
      - SS / FF
-     - +6.5 / +6.2
-     - -9.0 / -7.1
-     - -4.5 / -3.8
-     - -1.8 / -3.2
+     - -1.7 / -0.7
+     - -0.7 / -0.3
+     - -0.5 / -0.6
+     - +1.7 / +0.5
    * - ``cand_*``
      - SS / FF
-     - +2.8 / +3.9
-     - -5.4 / -5.2
-     - -0.3 / -0.4
-     - +1.4 / +0.2
+     - -1.7 / -0.7
+     - -0.8 / -0.3
+     - -0.2 / -0.3
+     - +1.6 / +0.4
    * - ``core_rst_n`` (recovery)
      - SS / FF
-     - -1.6 / -0.6
+     - -1.7 / -0.7
      -
      -
      -
@@ -378,26 +392,24 @@ worst differences, model minus netlist, in ps:
      - SS / FF
      -
      -
-     - -3.3 / -2.6
-     - +1.5 / -2.1
+     - -0.5 / -0.6
+     - +1.5 / +0.4
    * - ``scan_out``
      - SS / FF
      -
      -
-     - -0.3 / -0.4
-     - +1.8 / +0.5
+     - -0.5 / -0.6
+     - +1.6 / +0.4
 
 Both modes give the same figures but for ``scan_in`` and ``scan_en`` hold,
--0.9 and -0.5 ps in the shift views. The comparison allows 8 ps either way,
+-1.5 and -0.7 ps in the shift views. The comparison allows 8 ps either way,
 the hold uncertainty that the block was closed with, which is under 1% of the
-core period. Two ports of release 1.2 miss it: ``reg_wdata[23]`` and
-``reg_wdata[27]`` ask 9.0 and 8.4 ps less hold at SS in the views than flat
-timing gives, so the comparison fails on them (``signoff/pending``). Each
-port reaches its input buffer over about 47 um of wire (10.9 and 10.3 fF),
-and the view times that wire as a lumped load behind the ``BUFx2``. The chip
-should keep its own hold uncertainty on the register port and add 1 ps on
-these two inputs. A model that differs more, or a port missing on either
-side, fails the comparison. The views of release 1.0 were up to 42 ps late on
+core period, and every port of release 1.3 holds it. Each signal port's
+buffer lies within 1.4 um of its pin, so the view's lumped pin capacitance
+stands for the whole port wire. In release 1.2, where some ports reached
+their buffers over about 47 um of wire, ``reg_wdata[23]`` and
+``reg_wdata[27]`` read 9.0 and 8.4 ps off at SS. A model that differs more, or
+a port missing on either side, fails the comparison. The views of release 1.0 were up to 42 ps late on
 the earliest clock-to-output, which is optimistic for hold at the chip.
 
 Resets
@@ -422,7 +434,7 @@ synchronizer.
 Scan
 ----
 
-The block has full scan in 8 chains (``signoff_8``). In the shift mode
+The block has full scan in 8 chains (``signoff_9``). In the shift mode
 ``test_mode`` is 1 and both clocks run at 100 MHz and in phase from their own
 ports (the interface note, Modes). ``scan_en`` is 1 while the chains shift and
 is timed as a port of that mode, so the tester may change it between shift and
@@ -497,21 +509,21 @@ Power
      - Value
      - Source
    * - Power on the workload
-     - 50.27 mW
-     - ``signoff_8``
+     - 50.21 mW
+     - ``signoff_9``
    * - of which in the clock trees
-     - 7.38 mW
-     - ``signoff_8``
+     - 7.33 mW
+     - ``signoff_9``
    * - of which in the SRAMs
-     - 24.2 mW
-     - ``signoff_8``
+     - 24.3 mW
+     - ``signoff_9``
    * - TT leakage after Vt recovery
-     - 1.2383 mW on the workload's activity, 1.2328 mW with none, of which
+     - 1.2315 mW on the workload's activity, 1.2268 mW with none, of which
        1.1601 mW in the SRAMs
-     - ``make vt-report``, ``signoff_8``
+     - ``make vt-report``, ``signoff_9``
    * - 24 copies on the workload
-     - 1.21 W, about 1.72 A at 0.7 V
-     - derived from ``signoff_8``
+     - 1.21 W, about 1.72 A at 0.7 V (2.34 A with 2 mW per SRAM)
+     - derived from ``signoff_9``
 
 Estimates from typical SRAM views
 ---------------------------------

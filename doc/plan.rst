@@ -339,12 +339,83 @@ bounds at 19,600 um2.
 - Macros keep R0 or MY, so their M4 pins stay horizontal. Each has a halo and
   a placement blockage in the channel mouths.
 - Signals route on M1 to M7. The grid has M1 and M2 rails, straps on M5 to M7,
-  and M8 and M9 for power only, with block pins on M9. Static drop must stay
-  within 2% per rail. M5 straps cross the macros to reach their M4 supply pins.
+  and M8 and M9 for power only, with block pins on M9 (Power grid, below).
+- Every signal port drives, or is driven by, one buffer placed within 5 um of
+  its pin in the lowest rows and fixed before global placement. The Liberty
+  views model a port as a lumped pin capacitance, and a long wire between the
+  pin and its first cell made them read up to 9 ps off flat timing. The clock
+  ports have their own buffers from the clock tree stage.
 - ``core_clk`` enters at the centre of the south edge. The SRAM clock pins are
   taken off before clock tree synthesis and hung on the register tree after it.
   ``cfg_clk`` has its own small tree in the register port's corner at the west
   end.
+
+Power grid
+----------
+
+The specification allows each rail a static drop of 2% from the chip's supply
+to the cells. We split it between the levels:
+
+- The block takes at most 1.2% (8.4 mV of 0.7 V) from its M9 straps to the
+  cell and SRAM supply pins, at the workload's power with 2 mW added to each
+  SRAM, as the specification states for the grid.
+- The chip's grid and bumps take at most 0.8% (5.6 mV) up to the M9 straps.
+
+The block's analysis feeds each net over every one of its M9 straps along
+the strap's whole length, so the chip must reach all of them (Supplies in the
+integration notes). The M8 and M9 straps carry no signal, so widening them or
+adding more costs no routing track. Straps on M5 to M7 and the stacks down to
+M2 do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch per net (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - Rails on the row edges, joined by a via stack at every M5 strap
+   * - M5
+     - 0.12
+     - 5.4
+     - Vertical straps over the core
+   * - M6
+     - 0.288
+     - 5.4
+     - Horizontal straps
+   * - M7
+     - 0.544
+     - 10.8
+     - Vertical straps
+   * - M8, M9
+     - 1.8
+     - 7.2
+     - Mesh, with the block's supply pins on M9
+   * - M5 over the SRAMs
+     - 0.12 (0.216 over the weight RAM)
+     - 2.7
+     - Cross the M4 supply pins of each SRAM
+   * - M6 over the weight RAM
+     - 0.288
+     - 2.7
+     - Joined to M7, in place of the core's M6
+
+The weight RAM sets the worst drop. It draws 5.1 mW in the workload, 2 mW of
+it the specification's allowance, on 16.7 x 21.6 um in the north-west corner.
+With release 1.2's mesh of 1.6 um straps every 21.6 um, its supply pins
+dropped 12.7 mV, of which M8 and M9 took 4.8 mV, M7 3.4 mV, its M5 straps and
+their cuts to M6 3.2 mV, and the cuts to its M4 pins 1.3 mV
+(run ``grid_1``). The M8 and M9 straps are now 1.8 um wide every 7.2 um
+(the deck allows 2 um at most), which also halves the M7 runs between M8
+straps. Over the weight RAM the M5 straps are wider and M6 straps of its own
+at half the core pitch join M7 directly. The narrower macros are not crossed
+by every M7 strap, so they keep the core's M6. The grid takes 7.79% of the
+track length on M2 to M7, against 7.75% in release 1.2. The routed block
+drops 0.59% on ``VDD`` and 0.58% on ``VSS`` (run ``signoff_9``), three
+quarters of it in the M1 and M2 rails between via stacks.
 
 Clock trees
 -----------

@@ -244,3 +244,45 @@ signoff run, written by ``signoff run --record``.
      - 0
      - 7,897.2
      - ``release_3.rst``
+   * - grid_1
+     - 606eeef
+     - static drop of release 1.2 split by level, candidate grids solved on
+       its database, and the placed database of the chosen grid
+     - -1.5 (placement)
+     - -1.5
+     - not timed
+     - 0
+     - not routed
+     - 7,446.5
+     - ``grid_1.rst``
+   * - signoff_9
+     - 852e8ac
+     - one make signoff beside the locked limits, SIGNOFF PASS with
+       ``rebuilt`` and the 1.2% drop goal; Liberty comparison passed
+     - +15.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 7,855.0
+     - ``signoff_9.rst``
+   * - repeat_3
+     - f34bddd
+     - a second build of the same flow, equal DEF checksums at every stage
+     - +15.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 7,855.0
+     - ``repeat_3.rst``
+   * - release_4
+     - 852e8ac
+     - ``signoff run --release`` on the ``signoff_9`` database
+     - +15.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 7,855.0
+     - ``release_4.rst``

@@ -4,7 +4,9 @@ out=$1
 build=${FLOW_BUILD:?FLOW_BUILD must name the flow build}
 limit=${CLOCK_SLEW_LIMIT:?CLOCK_SLEW_LIMIT must be set}
 openroad="openroad -no_init -no_splash -exit -threads 4"
-weak_cell=BUFx2_ASAP7_75t_L
+# The library's weakest buffer, which no repair would pick. A BUFx2 on a
+# 20-flop leaf stays near 41 ps at FF.
+weak_cell=HB1xp67_ASAP7_75t_L
 
 fail() {
     echo "FAIL clock-slew-selftest: $*"
@@ -41,6 +43,29 @@ if {$sink eq "" || $sink eq "NULL"} {
     error "pin $target not in the database"
 }
 set net [$sink getNet]
+
+# A small leaf, such as one behind a register's clock gate, stays under the
+# limit even behind the weak driver. The largest flop leaf is taken then.
+set loads [llength [$net getITerms]]
+if {$loads < 17} {
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || ![string match *DF* [[$inst getMaster] getName]] || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        dict lappend leaves [[$clock getNet] getName] [string map {\\ ""} [$inst getName]]/CLK
+    }
+    set best ""
+    foreach name [lsort [dict keys $leaves]] {
+        if {$best eq "" || [llength [dict get $leaves $name]] > [llength [dict get $leaves $best]]} {
+            set best $name
+        }
+    }
+    set net [$block findNet $best]
+    set target [lindex [lsort [dict get $leaves $best]] 0]
+    set loads [llength [$net getITerms]]
+}
 set drivers {}
 foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -57,18 +82,21 @@ if {![$driver swapMaster [[ord::get_db] findMaster $::env(SELFTEST_CELL)]]} {
 }
 write_db $::env(SELFTEST_OUT)/weak_driver.odb
 set stream [open $::env(SELFTEST_OUT)/leaf.txt w]
-puts $stream "[$net getName] [$driver getName] $old"
+puts $stream "[$net getName] [$driver getName] $old $target"
 close $stream
 EOF
 SELFTEST_PIN=$pin SELFTEST_CELL=$weak_cell SELFTEST_OUT=$out FLOW_BUILD=$build \
     $openroad "$out/weaken.tcl" > "$out/weaken.log" 2>&1 ||
     fail "the weak-driver copy was not written, see $out/weaken.log"
-read -r net driver old < "$out/leaf.txt"
-echo "leaf net $net, driver $driver changed from $old to $weak_cell"
+read -r net driver old pin < "$out/leaf.txt"
+echo "leaf net $net, driver $driver changed from $old to $weak_cell, watched pin $pin"
 
 # SPEF WITHOUT THE LEAF NET
 spef=$build/views/megrim_tag_ss.spef
-index=$(LEAF_NET=$net awk '$2 == ENVIRON["LEAF_NET"] {print $1; exit} $1 == "*D_NET" {exit}' "$spef")
+# The SPEF and the database escape different characters (a dot in a
+# generated clock net's name, say), so names are compared without escapes.
+index=$(LEAF_NET=${net//\\/} awk '{name = $2; gsub(/\\/, "", name)}
+    name == ENVIRON["LEAF_NET"] {print $1; exit} $1 == "*D_NET" {exit}' "$spef")
 test -n "$index" || fail "$net not in the name map of $spef"
 awk -v net="$index" '$1 == "*D_NET" && $2 == net {skip = 1} !skip {print} skip && $1 == "*END" {skip = 0}' \
     "$spef" > "$out/missing_leaf.spef"
@@ -77,7 +105,7 @@ MODE=func CORNER=ss CLOCK_SLEW_SPEF=$out/missing_leaf.spef CLOCK_SLEW_REPORT=$ou
 status=$?
 grep '^FAIL clock-slew' "$out/missing_leaf.log"
 if [ $status -eq 0 ] || [ -e "$out/missing_leaf_func_ss.txt" ] ||
-    ! grep '^FAIL clock-slew func ss: 1 clock nets without parasitics' "$out/missing_leaf.log" | grep -qF "$net"; then
+    ! grep '^FAIL clock-slew func ss: 1 clock nets without parasitics' "$out/missing_leaf.log" | grep -qF "${net//\\/}"; then
     fail "exit $status on the SPEF without $net, see $out/missing_leaf.log"
 fi
 
@@ -92,4 +120,4 @@ if [ $status -eq 0 ] || ! grep -q '^FAIL clock-slew func ff: ' "$out/weak_driver
     fail "exit $status with $driver as $weak_cell, $pin not listed over the limit, see $out/weak_driver.log"
 fi
 
-echo "PASS clock-slew-selftest: the SPEF without $net was refused, and $pin rose from $before to $after ps at FF behind a $weak_cell"
+echo "PASS clock-slew-selftest: the SPEF without $net was refused, and $pin rose from at most $before to $after ps at FF behind a $weak_cell"
