@@ -8,7 +8,8 @@ views in ``build/handoff/``, lists each with its size, sha256 and the commit
 that built it in ``MANIFEST.txt``, and reads every view back with the tool that
 consumes it (``readback.txt``). ``make signoff`` builds the folder as well.
 
-These notes go with release 1.3, commit f34bddd. Its power grid is sized for
+These notes go with release 1.3, commit 852e8ac, which is the flow of
+f34bddd with its rebuilt views. Its power grid is sized for
 a 1.2% share of the static drop, its signal ports have their buffers beside
 the pins, and the layout is new from the grid stage on, so every view is
 rebuilt. Figures of the design are from run ``signoff_9`` of that commit
