@@ -6,7 +6,7 @@ locked limits, with an empty ``HOME``. The clone was made at commit 72db04d
 and moved to each later flow commit as it landed, up to f34bddd, and to
 852e8ac (the rebuilt views) before its ``signoff run`` began, so every stage
 was built by the flow of f34bddd and the run judged the views of 852e8ac. It
-ran from the grid stage to the verdict, the hand-off folder with its
+ran from synthesis to the verdict, the hand-off folder with its
 read-back, the path, clock slew, tree and grid reports, the routing trial,
 the Liberty comparison, the drop split and the own checks, while the second
 build (``repeat_3``) shared the machine::
