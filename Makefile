@@ -67,7 +67,7 @@ $(BUILD)/global_place.sum: flow/global_place.tcl flow/port_buffers.tcl $(COMMON)
 $(BUILD)/scan_stitch.sum: flow/scan_stitch.tcl $(COMMON) $(BUILD)/global_place.odb
 $(BUILD)/repair.sum: flow/repair.tcl $(COMMON) $(BUILD)/scan_stitch.odb
 $(BUILD)/detail_place.sum: flow/detail_place.tcl flow/check_port_buffers.tcl $(COMMON) $(BUILD)/repair.odb
-$(BUILD)/cts.sum: flow/cts.tcl flow/clock_nets.tcl $(COMMON) $(BUILD)/placed.odb
+$(BUILD)/cts.sum: flow/cts.tcl flow/clock_nets.tcl flow/scan_order.tcl flow/cts_repair.tcl $(COMMON) $(BUILD)/placed.odb
 $(BUILD)/global_route.sum: flow/global_route.tcl $(COMMON) $(BUILD)/cts.odb
 $(BUILD)/detail_route.sum: flow/detail_route.tcl $(COMMON) $(BUILD)/grouted.odb
 $(BUILD)/eco.sum: flow/eco_find.tcl flow/clock_nets.tcl flow/apply_swaps.tcl $(COMMON) $(BUILD)/routed.odb
@@ -154,8 +154,10 @@ $(BUILD)/repair.odb: $(BUILD)/repair.sum
 $(BUILD)/placed.odb: $(BUILD)/detail_place.sum
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/detail_place.log; test $${PIPESTATUS[0]} -eq 0
 
+# The tree and the chain order are saved, and repair runs in a second session.
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee -a $(BUILD)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/grouted.odb: $(BUILD)/global_route.sum
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/global_route.log; test $${PIPESTATUS[0]} -eq 0

@@ -69,8 +69,13 @@ export MACRO_CLOCK_BUFFER      = BUFx16f_ASAP7_75t_L
 export CLOCK_SLEW_LIMIT        = 60        # ps, every clock pin at SS, TT and FF
 # Placement estimates read leaf wires short, so the tree is repaired below it.
 export CLOCK_SLEW_TARGET       = 45        # ps, estimated at SS
-# Extracted FF hold came out 8 to 11 ps under the margin set before routing.
-export HOLD_MARGIN             = 15        # ps, at every corner
+# Repair at the tree stage and at global route works to this margin over the
+# 8 ps hold uncertainty. In release 1.3 the FF endpoints that repair left at
+# its margin lost at most 5.4 ps from the tree stage's estimate to the routed
+# database, and the worst one lost 7.0 ps from global route (15.0 ps) to
+# sign-off (8.0 ps). At SS no estimate came within 34 ps of the margin, and
+# repair_timing takes one margin for every corner, so the FF figure sets it.
+export HOLD_MARGIN             = 10        # ps
 
 # ROUTING
 export MIN_ROUTING_LAYER       = M2

@@ -170,6 +170,171 @@ foreach port {core_clk cfg_clk} {
     $buffer setPlacementStatus PLACED
 }
 
+# PORT REGISTER CLOCKS
+# The input budgets count from a register near the mean clock arrival, and an
+# input port register gets no credit at hold for the clock path that it shares
+# with that register, so the derates on the whole latency count against it. In
+# release 1.3 the gates of the candidate input and of the register port's held
+# address and data sat below leaves later than the mean, and every one of
+# their ports took three to five hold buffers. A gate whose registers all
+# capture input ports takes its clock from the ungated tree net that brings
+# them a lead ahead of the mean, with 1 ps counted for each um from the gate to
+# the nearest pin of the net. The clocks check allows 44.6 ps either side of
+# the mean. The tree's levels lie 20 to 40 ps apart at SS, and a lead of 30 ps
+# chose the same nets as this one.
+set port_register_lead 20.0
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [regexp {^(core_clk|cfg_clk|scan_in|scan_en|test_mode|.*_rst_n)} $name]} {
+        continue
+    }
+    set queue [list [$bterm getNet]]
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+        foreach iterm [[lindex $queue $next] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                dict set port_registers [$inst getName] $name
+            }
+        }
+    }
+}
+
+proc gate_above {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            return $cell
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+
+proc gate_sinks {gate} {
+    set sinks {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+        foreach iterm [[lindex $queue $next] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[clock_cell [$inst getMaster]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks $inst
+            }
+        }
+    }
+    return $sinks
+}
+
+set port_gates {}
+foreach name [lsort [dict keys $port_registers]] {
+    set gate [gate_above [$block findInst $name]]
+    if {$gate ne "" && ![dict exists $port_gates [$gate getName]]} {
+        set all 1
+        foreach sink [gate_sinks $gate] {
+            if {![dict exists $port_registers [$sink getName]]} {
+                set all 0
+            }
+        }
+        if {$all} {
+            dict set port_gates [$gate getName] $gate
+        }
+    }
+}
+
+proc late_arrival {pin_name} {
+    return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# ungated tree nets of each clock, with their late arrival
+estimate_parasitics -placement
+set ungated {}
+foreach clock {core_clk cfg_clk} {
+    set taps {}
+    set queue [list [[$block findBTerm $clock] getNet]]
+    for {set next 0} {$next < [llength $queue]} {incr next} {
+        set net [lindex $queue $next]
+        set driver [net_driver $net]
+        if {$driver ne ""} {
+            lappend taps [list $net [late_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend queue [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    dict set ungated $clock $taps
+}
+
+set stream [open $build/reports/port_clocks.txt w]
+puts $stream [format "%-36s %5s %-30s %-30s %9s %9s %9s" gate flops "old tree net" "new tree net" mean_ps before_ps after_ps]
+dict for {gate_name gate} $port_gates {
+    set clock ""
+    dict for {name taps} $ungated {
+        if {[[[$gate findITerm CLK] getNet] getName] in [lmap tap $taps {[lindex $tap 0] getName}]} {
+            set clock $name
+        }
+    }
+    if {$clock eq ""} {
+        error "$gate_name is not clocked from an ungated tree net"
+    }
+    set taps [dict get $ungated $clock]
+    set flops {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            lappend flops [get_property $pin arrival_max_rise]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ 0.0 {*}$flops] / [llength $flops]}]
+    set sinks [gate_sinks $gate]
+    set before [expr {[tcl::mathop::+ 0.0 {*}[lmap sink $sinks {late_arrival [$sink getName]/CLK}]] / [llength $sinks]}]
+    set target [expr {[late_arrival $gate_name/CLK] - ($before - $mean + $port_register_lead)}]
+    set old_net [[$gate findITerm CLK] getNet]
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    foreach tap $taps {
+        lassign $tap net arrival
+        set distance ""
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            set reach [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / $micron}]
+            if {$distance eq "" || $reach < $distance} {
+                set distance $reach
+            }
+        }
+        set cost [expr {abs($arrival - $target) + $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net]
+        }
+    }
+    set new_net [lindex $best 1]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $new_net
+    estimate_parasitics -placement
+    set after [expr {[tcl::mathop::+ 0.0 {*}[lmap sink $sinks {late_arrival [$sink getName]/CLK}]] / [llength $sinks]}]
+    puts $stream [format "%-36s %5d %-30s %-30s %9.1f %9.1f %9.1f" $gate_name [llength $sinks] \
+        [$old_net getName] [$new_net getName] $mean $before $after]
+}
+puts $stream "[dict size $port_registers] input port registers, [dict size $port_gates] gates that hold only them; late arrivals at SS, lead $port_register_lead ps"
+close $stream
+puts [exec cat $build/reports/port_clocks.txt]
+
 # LEAVES ACROSS MACROS
 # A leaf whose loads lie on both sides of a macro is routed round it, which
 # the placement estimate does not see: one leaf over a pair of layer banks
@@ -219,40 +384,18 @@ repair_clock_slew $flow(CLOCK_SLEW_TARGET) 6 $build/reports/cts_clock_slew.txt
 puts [exec tail -n 1 $build/reports/cts_clock_slew.txt]
 legalize
 
-# POST-TREE CONSTRAINTS
-# The port budgets count from the mean clock arrival, so the constraints are
-# read again with the tree in place.
+# SCAN ORDER
+# The chains are stitched again from the built trees. Repair runs in a
+# session of its own on the saved tree, since repair_design crashed (signal 11
+# in dbNetwork::net) in the session that had edited the chains.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
+source [file dirname [info script]]/scan_order.tcl
 
-# TIMING REPAIR
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $flow(HOLD_MARGIN)
-legalize
-set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
-check_placement -verbose -report_file_name $build/reports/check_placement.txt
-
-# CHECKS
-global_connect
-check_constraints
-check_supplies
-
-# REPORT
-estimate_parasitics -placement
-report_clock_arrival $build/reports/clock_skew.txt
-lassign [standard_cell_area] cell_count cell_area
-set stream [open $build/reports/cts.txt w]
-puts $stream [format "tree and repair time     %.0f s" $seconds]
-puts $stream [format "standard cells           %d" $cell_count]
-puts $stream [format "cell area                %.1f um2" $cell_area]
-puts $stream [format "worst setup slack ss     %.1f ps" [sta::worst_slack -corner ss -max]]
-puts $stream [format "total negative slack ss  %.1f ps" [sta::total_negative_slack -corner ss -max]]
-puts $stream [format "worst hold slack ss      %.1f ps" [sta::worst_slack -corner ss -min]]
-puts $stream [format "worst hold slack ff      %.1f ps" [sta::worst_slack -corner ff -min]]
+set stream [open $build/reports/cts_tree.txt w]
+puts $stream [format "tree time                %.0f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 puts $stream [format "leaves split at macros   %d" [llength $split_leaves]]
 close $stream
-puts [exec cat $build/reports/cts.txt]
-
-save_stage cts.odb
+write_db $build/cts_tree.odb
