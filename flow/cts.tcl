@@ -282,6 +282,7 @@ foreach clock {core_clk cfg_clk} {
     dict set ungated $clock $taps
 }
 
+set removed_tree_buffers {}
 set stream [open $build/reports/port_clocks.txt w]
 puts $stream [format "%-36s %5s %-30s %-30s %9s %9s %9s" gate flops "old tree net" "new tree net" mean_ps before_ps after_ps]
 dict for {gate_name gate} $port_gates {
@@ -326,12 +327,32 @@ dict for {gate_name gate} $port_gates {
     set new_net [lindex $best 1]
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect $new_net
+
+    # A tree buffer left with no load goes, and its driver after it. The
+    # register port gate was the only load of a cfg_clk leaf, whose buffer
+    # was otherwise left driving an unrouted net.
+    set net $old_net
+    while {$net ne "NULL" && ![llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+            && ![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![clock_cell [[$driver getInst] getMaster]] || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set cell [$driver getInst]
+        set input [[$cell findITerm A] getNet]
+        lappend removed_tree_buffers [$cell getName]
+        set net_name [$net getName]
+        delete_instance [get_cells [$cell getName]]
+        delete_net [get_nets $net_name]
+        set net $input
+    }
     estimate_parasitics -placement
     set after [expr {[tcl::mathop::+ 0.0 {*}[lmap sink $sinks {late_arrival [$sink getName]/CLK}]] / [llength $sinks]}]
     puts $stream [format "%-36s %5d %-30s %-30s %9.1f %9.1f %9.1f" $gate_name [llength $sinks] \
         [$old_net getName] [$new_net getName] $mean $before $after]
 }
 puts $stream "[dict size $port_registers] input port registers, [dict size $port_gates] gates that hold only them; late arrivals at SS, lead $port_register_lead ps"
+puts $stream "tree buffers left without load and removed: [llength $removed_tree_buffers] $removed_tree_buffers"
 close $stream
 puts [exec cat $build/reports/port_clocks.txt]
 
