@@ -283,4 +283,4 @@ clean_flow:
 
 include tests.mk
 include own.mk
-include trial.mk liberty.mk scan.mk slew.mk tree.mk picture.mk grid.mk
+include trial.mk liberty.mk scan.mk slew.mk tree.mk picture.mk grid.mk hold.mk

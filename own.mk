@@ -93,5 +93,5 @@ own-selftest:
 	status=0; \
 	  scripts/own_selftest.sh "$(SCAN_NETLIST)" "$(SCAN_CHAIN_REPORT)" $(RTL) || status=1; \
 	  $(MAKE) -k trial-selftest scan-selftest clock-slew-selftest liberty-selftest tree-report-selftest \
-	    grid-selftest || status=1; \
+	    grid-selftest hold-classes-selftest || status=1; \
 	  exit $$status
