@@ -388,3 +388,63 @@ them from the clock tree stage on. The placed database is unchanged.
        when the worst flop's leaf is small, and the weak driver is
        ``HB1xp67``.
      - ``make clock-slew-selftest`` (run ``repeat_3``)
+   * - 41
+     - The chains were ordered once after global placement, before the clock
+       trees existed, so half of their hops joined flops on different leaves.
+       2,007 of release 1.3's 2,657 hold buffers sat on scan shift paths,
+       1,798 of them between flops on different branches, where the capture
+       flop was clocked a median 16.9 ps after the launch flop at FF.
+     - medium
+     - The tree stage stitches every chain again by leaf, from the later
+       clock to the earlier where it can (``flow/scan_order.tcl``).
+     - the tree stage's ``scan_order.txt``, ``make hold-classes``, ``make
+       scan-shift``, runs ``hold_1`` and ``signoff_10``
+   * - 42
+     - Hold repair worked to 15 ps at every corner on top of the 8 ps
+       uncertainty, and nothing recorded why. 1,320 of the scan shift buffers
+       of release 1.3 only lifted ends that already met hold before repair.
+     - low
+     - The margin is 10 ps, set from the change of hold slack between the
+       tree stage's estimate and the routed database (run ``hold_1``), and
+       the setting gives the figure it covers.
+     - ``make hold-classes`` (the estimate-to-route table), signoff's hold
+       check at SS and FF
+   * - 43
+     - An input port's hold is taken against a register near the mean clock
+       arrival, with no reconvergence credit for the clock path that the two
+       share, so the 5% derates on the whole latency count against it. The
+       candidate input and the register port's held data sat behind clock
+       gates whose registers were 3 to 11 ps later than the mean, and every
+       input took three to five hold buffers (462).
+     - medium
+     - A clock gate whose registers all capture input ports takes the
+       ungated tree net that clocks them about 20 ps ahead of the mean at SS,
+       inside the ``clocks`` check's 44.6 ps.
+     - the tree stage's ``port_clocks.txt``, signoff's ``clocks`` check,
+       ``make hold-classes``
+   * - 44
+     - Setup at SS fell from +31.0 to +15.8 ps in release 1.3. Vt recovery
+       fills every path down to the worst slack of the closed database, and
+       that worst path lies in the dense head, whose ``feature_q`` fanout
+       trees came out of placement and the placement repair with longer
+       nets (15.1 ps against 26.7 ps with the placement estimate).
+     - low
+     - None in this release. The cause lies in placement and the placement
+       repair, which this release does not change, and the sign-off path
+       itself had 291.6 ps before recovery.
+     - run ``setup_1`` (``scripts/path_trace.tcl``)
+   * - 45
+     - repair_design crashed (signal 11 in ``dbNetwork::net``) in the
+       session that had stitched the chains again.
+     - low
+     - The tree stage saves the tree and the new chains, and repair runs in a
+       session of its own (``flow/cts_repair.tcl``).
+     - the ``cts`` stage
+   * - 46
+     - A scan hop between leaves can add a long wire to a flop output that
+       already drives a wide cone. On release 1.3's tree the new order left 8
+       nets (72 pins) over their slew limit.
+     - low
+     - repair_design runs after the chains are stitched and before timing
+       repair.
+     - the ``cts`` stage's repair log

@@ -8,13 +8,15 @@ views in ``build/handoff/``, lists each with its size, sha256 and the commit
 that built it in ``MANIFEST.txt``, and reads every view back with the tool that
 consumes it (``readback.txt``). ``make signoff`` builds the folder as well.
 
-These notes go with release 1.3, commit 852e8ac, which is the flow of
-f34bddd with its rebuilt views. Its power grid is sized for
-a 1.2% share of the static drop, its signal ports have their buffers beside
-the pins, and the layout is new from the grid stage on, so every view is
-rebuilt. Figures of the design are from run ``signoff_9`` of that commit
-unless a row names another source, with the read-back, the routing trial and
-the Liberty comparison.
+These notes go with release 1.4, commit 7b7c932, which is the flow of
+1cc061f with its rebuilt views. Its scan chains are stitched again once the
+clock trees exist, so that consecutive flops share a
+clock leaf, the clock gates of the input port registers take an earlier tree
+net, and hold repair works to a 10 ps margin. The layout is new from the
+clock tree stage on, so every view is rebuilt. The interface, the pins, the
+outline and the power grid are those of release 1.3. Figures of the design
+are from run ``signoff_10`` of that commit unless a row names another
+source, with the read-back, the routing trial and the Liberty comparison.
 The abstract and the Liberty views are also committed under ``views/``, and
 signoff checks that ``make signoff`` rebuilds them.
 
@@ -172,27 +174,27 @@ drops add:
    :header-rows: 1
 
    * - Rail
-     - Block drop (``signoff_9``)
+     - Block drop (``signoff_10``)
      - Block share
      - Chip share
      - Current per copy
    * - ``VDD``
-     - 0.59% (4.13 mV)
+     - 0.59% (4.16 mV)
      - 1.2% (8.4 mV)
      - 0.8% (5.6 mV)
-     - 97.4 mA
+     - 97.3 mA
    * - ``VSS``
-     - 0.58% (4.09 mV)
+     - 0.61% (4.25 mV)
      - 1.2% (8.4 mV)
      - 0.8% (5.6 mV)
-     - 97.4 mA
+     - 97.3 mA
 
-The workload draws 50.21 mW, 71.7 mA at 0.7 V. The grid analysis adds the
+The workload draws 50.10 mW, 71.6 mA at 0.7 V. The grid analysis adds the
 specification's 2 mW to each SRAM, 18 mW over the nine, which gives the
-97.4 mA per copy above. With all 24 copies drawing at once, the chip must
+97.3 mA per copy above. With all 24 copies drawing at once, the chip must
 bring 2.34 A per rail to the straps and hold every strap within 5.6 mV of its
 supply. The block's drop lies mostly in the M1 and M2 rails between via
-stacks (3.1 mV of the 4.1 mV on ``VDD``) and in the SRAMs' own straps. The weight RAM in the
+stacks (3.1 mV of the 4.2 mV on ``VDD``) and in the SRAMs' own straps. The weight RAM in the
 north-west corner draws the most, so the straps at x below 20 um carry more
 than the average. Release 1.2 dropped 1.82% on ``VDD`` and 1.67% on ``VSS`` in
 the block, which left the chip 1.3 mV.
@@ -205,7 +207,10 @@ functional mode. In the shift mode both run at 100 MHz and in phase, and the
 shift SDC times them as one clock, ``shift_clk``, so the chip's test clocking
 must keep their rising edges together at the pins. Each is buffered inside
 from its pin, and the block was closed with 27 ps setup and 8 ps hold
-uncertainty and 5% OCV derating (10% on the SRAMs).
+uncertainty and 5% OCV derating (10% on the SRAMs). Hold repair worked to
+10 ps over the 8 ps (15 ps in release 1.3), and the block closes with
++7.6 ps of hold at FF in the shift mode and +10.2 ps in the functional
+mode.
 
 .. list-table:: Clock insertion delay, ps
    :header-rows: 1
@@ -218,40 +223,50 @@ uncertainty and 5% OCV derating (10% on the SRAMs).
      - Liberty ``min_clock_tree_path``, rise / fall (func)
    * - ``core_clk``
      - SS
-     - 280.7 / 295.9 / 317.4
-     - 239.9 / 254.5 / 273.6
-     - 297.8 / 324.8
+     - 270.8 / 295.4 / 316.8
+     - 230.4 / 254.1 / 271.8
+     - 297.2 / 323.1
      - 197.1 / 213.0
    * - ``core_clk``
      - FF
-     - 166.8 / 177.7 / 194.1
-     - 144.2 / 154.3 / 168.2
-     - 182.5 / 189.0
-     - 120.8 / 123.8
+     - 163.3 / 177.5 / 193.8
+     - 140.3 / 154.1 / 167.3
+     - 182.3 / 188.7
+     - 120.7 / 123.7
    * - ``cfg_clk``
      - SS
-     - 168.5 / 176.6 / 184.2
-     - 147.6 / 152.8 / 157.7
-     - 170.5 / 185.9
-     - 152.2 / 175.7
+     - 160.2 / 166.5 / 172.8
+     - 137.1 / 143.8 / 150.8
+     - 159.6 / 182.7
+     - 141.0 / 152.6
    * - ``cfg_clk``
      - FF
-     - 100.3 / 103.6 / 107.0
-     - 88.5 / 90.6 / 92.8
-     - 99.4 / 101.6
-     - 91.3 / 94.5
+     - 92.0 / 97.8 / 103.2
+     - 79.9 / 85.4 / 90.7
+     - 95.7 / 99.0
+     - 82.2 / 83.8
 
 The flop figures come from ``clock_skew_ss.txt`` and ``clock_skew_ff.txt`` of
-``signoff_9``, one corner per session, with the SDC's port driver and 5%
-derating. The ``core_clk`` flops spread over 36.7 ps late at SS. The 16 SRAM
-clock pins of ``core_clk`` are earlier, 220.3 to 239.0 ps late at SS, and each
-has a ``BUFx16f`` of its own beside it.
+``signoff_10``, one corner per session, with the SDC's port driver and 5%
+derating. The ``core_clk`` flops spread over 46.0 ps late at SS (36.7 ps in
+release 1.3), since the input port registers now lie about 20 ps ahead of the
+rest. The 16 SRAM clock pins of ``core_clk`` are earlier, 220.3 to 239.9 ps
+late at SS, and each has a ``BUFx16f`` of its own beside it.
+
+The input port registers are clocked ahead of the mean. The clock gates of
+the candidate input (``u_packer/u_in_gate``) and of the register port's held
+address and data (``u_cdc_handshake/u_hold_gate``), which clock nothing but
+input port registers, take their clock from a tree net about 20 ps before the
+mean at SS. The input budgets count from a register near the mean, and an
+input's hold gets no credit for the clock path that it shares with that
+register, so an earlier port register asks less hold of the chip. The ``clocks`` check reads the ``core_clk`` port registers within 24.1 ps of
+the mean at SS (44.6 ps allowed), against 13.7 ps in release 1.3.
 
 Every pin of both trees, the port buffers, the buffers and clock gates, and
 the flop and SRAM clock pins, has a transition of at most 60 ps at SS, TT and
 FF in both modes, as both SDCs state with ``set_max_transition 60
--clock_path``. The worst pin reads 51.2 ps at SS, 43.9 ps at TT and 41.2 ps at
-FF, the input of a leaf buffer (``make clock-slew``, ``signoff_9``). The limit bounds the
+-clock_path``. The worst pin reads 52.7 ps at SS, 45.4 ps at TT and 42.7 ps at
+FF, the input of a leaf buffer (``make clock-slew``, ``signoff_10``). The limit bounds the
 block's own trees, from the buffer beside each clock pin. The transition at
 the clock pins themselves is the chip's, and the views were written at the
 transition that a ``BUFx2_ASAP7_75t_R`` gives there.
@@ -261,12 +276,13 @@ and earliest clock arrival over all register and SRAM clock pins, from the
 pin, at the transition that a ``BUFx2_ASAP7_75t_R`` gives on the pin's load and
 without derating. The earliest pin of ``core_clk`` in the functional mode is
 an SRAM's. In the shift mode the SRAM clocks are stopped, so the shift views
-give 249.6 / 272.5 ps (SS) and 150.1 / 154.4 ps (FF) there. The flop columns
+give 239.6 / 257.7 ps (SS) and 146.0 / 151.3 ps (FF) there. The flop columns
 lie higher because they include the port driver's own delay and the derating.
 The setup, hold and clock-to-output arcs already contain each register's own
 clock latency, so a chip timer needs the tree arcs only for reports and to
-balance its clock tree. Release 1.3 moved the latest ``core_clk`` arc by
--16.5 / -13.1 ps at SS against release 1.2 and the earliest by +7.6 / +1.8 ps.
+balance its clock tree. Release 1.4 moved the latest ``core_clk`` arc by
+-0.6 / -1.7 ps at SS against release 1.3, and the earliest ``cfg_clk`` arc by
+-11.2 / -23.1 ps, since the register port's held data is now clocked early.
 
 Port budgets
 ------------
@@ -276,9 +292,9 @@ The budgets below are the specification's limits
 input budget is the time after the clock edge, as it arrives at the block's
 registers, within which the chip brings the input to the pin. An output budget
 is the time the chip may take after the pin. The SDCs take that edge at one
-register near the mean arrival (``-reference_pin``, ``u_pool/pair_q[31]`` for
-``core_clk``, ``u_cdc_handshake/hold_wdata[19]`` for ``cfg_clk`` and
-``u_dense/acc_q[4][3]`` for ``shift_clk``).
+register near the mean arrival (``-reference_pin``, ``u_pool/feature_wdata[51]`` for
+``core_clk``, ``u_cdc_handshake/reg_rdata[25]`` for ``cfg_clk`` and
+``u_pool/feature_wdata[18]`` for ``shift_clk``).
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +421,7 @@ worst differences, model minus netlist, in ps:
 Both modes give the same figures but for ``scan_in`` and ``scan_en`` hold,
 -1.5 and -0.7 ps in the shift views. The comparison allows 8 ps either way,
 the hold uncertainty that the block was closed with, which is under 1% of the
-core period, and every port of release 1.3 holds it. Each signal port's
+core period, and every port of release 1.4 holds it. Each signal port's
 buffer lies within 1.4 um of its pin, so the view's lumped pin capacitance
 stands for the whole port wire. In release 1.2, where some ports reached
 their buffers over about 47 um of wire, ``reg_wdata[23]`` and
@@ -435,7 +451,7 @@ synchronizer.
 Scan
 ----
 
-The block has full scan in 8 chains (``signoff_9``). In the shift mode
+The block has full scan in 8 chains (``signoff_10``). In the shift mode
 ``test_mode`` is 1 and both clocks run at 100 MHz and in phase from their own
 ports (the interface note, Modes). ``scan_en`` is 1 while the chains shift and
 is timed as a port of that mode, so the tester may change it between shift and
@@ -464,7 +480,30 @@ clocks of all nine memories are held off, so a shift never writes a memory.
 
 A full load takes 869 shift cycles, 8.69 us at 100 MHz. The flops are scan
 flops with only an inverting output, so the chains invert. The scan paths
-hold 2,276 buffers and no inverter.
+hold 132 buffers and no inverter (2,026 in release 1.3).
+
+The chains are stitched at the clock tree stage, from the built trees, and
+their order follows these rules:
+
+- Chains 0 to 6 each take a band of ``core_clk`` flops of equal count, cut by
+  the centre of each flop's clock leaf from the south edge to the north, so a
+  leaf on a cut is shared by two chains. Chain 7 takes every ``cfg_clk`` flop.
+- Within a chain the flops of one leaf follow each other, nearest first.
+- From one leaf the chain moves to the leaf with the lowest cost, the
+  distance between their centres plus 20 um for each ps by which the next
+  leaf's clock comes later at FF, and single leaves are then moved wherever
+  the total cost falls.
+- A chain begins at the buffer of its ``scan_in`` and ends at the buffer of
+  its ``scan_out``.
+- The first stage of a synchronizer is followed by its own second stage, so
+  no chain ends on a first stage and a first stage's output reaches nothing
+  but that flop.
+
+In ``signoff_10`` 5,611 of the 6,159 hops join flops of one leaf and 548
+move between leaves, 293 of them to a clock later at FF by at most 10.7 ps
+(tree-stage estimate). The scan wire, summed from pin to pin, is 18.4 mm
+against 15.8 mm in the placement order. The shift paths hold 101 hold
+buffers, against 2,007 in release 1.3.
 
 The chain order is handed off in two files, both made from the stitching
 record and the final database. ``megrim_tag_scan.def`` is a DEF 5.8 file with
@@ -510,21 +549,21 @@ Power
      - Value
      - Source
    * - Power on the workload
-     - 50.21 mW
-     - ``signoff_9``
+     - 50.10 mW
+     - ``signoff_10``
    * - of which in the clock trees
      - 7.33 mW
-     - ``signoff_9``
+     - ``signoff_10``
    * - of which in the SRAMs
      - 24.3 mW
-     - ``signoff_9``
+     - ``signoff_10``
    * - TT leakage after Vt recovery
-     - 1.2315 mW on the workload's activity, 1.2268 mW with none, of which
+     - 1.2305 mW on the workload's activity, 1.2257 mW with none, of which
        1.1601 mW in the SRAMs
-     - ``make vt-report``, ``signoff_9``
+     - ``make vt-report``, ``signoff_10``
    * - 24 copies on the workload
-     - 1.21 W, about 1.72 A at 0.7 V (2.34 A with 2 mW per SRAM)
-     - derived from ``signoff_9``
+     - 1.20 W, about 1.72 A at 0.7 V (2.34 A with 2 mW per SRAM)
+     - derived from ``signoff_10``
 
 Estimates from typical SRAM views
 ---------------------------------
@@ -534,7 +573,7 @@ following therefore rest on estimates:
 
 - every timing arc of the Liberty views through an SRAM, and the setup and hold
   figures of paths through the SRAMs, which carry 10% derating either way,
-- the 24.2 mW of SRAM power and its share of the 50.27 mW,
+- the 24.3 mW of SRAM power and its share of the 50.10 mW,
 - the IR drop, which took 2 mW per SRAM,
 - the SRAM layout, which is empty in the GDS and given only by the kit's LEF.
 

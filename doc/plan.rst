@@ -450,3 +450,28 @@ Every flop is a scan flop, stitched after global placement by location into 8
 chains. The ``cfg_clk`` flops have a chain of their own, so no chain mixes
 clocks. No chain ends on a synchronizer's first stage. The scan ports are
 declared in the RTL, with the outputs tied low until stitching.
+
+Once the clock trees exist, the chains are stitched again from them, before
+timing repair. A chain takes a band of equal flop count, cut by the centre of
+each flop's leaf. Within a chain the flops of one leaf follow each other, and
+a move to the next leaf costs its distance plus 20 um for each ps by which its
+clock comes later at FF. A shift hop within a leaf sees only the wire and
+the flop's own clock-to-output, so it seldom needs a hold buffer, while a hop
+to a later leaf needs the difference made up in delay. In release 1.3, where
+the chains followed placement alone, 1,798 of the 2,007 shift hold buffers sat
+between flops on different branches (run ``hold_1``).
+
+Hold repair works to a 10 ps margin over the 8 ps uncertainty, at the tree
+stage and again at global route. In release 1.3 the endpoints that repair left
+at its margin lost at most 5.4 ps at FF from the tree stage's estimate to the
+routed database, and the worst endpoint lost 7.0 ps from global route to
+sign-off, so 10 ps leaves about 3 ps. At SS no estimate came within 34 ps of
+the margin, so FF sets it.
+
+The input port registers sit behind two clock gates, the candidate input's
+and the register port's held data. An input's hold is taken against a
+register near the mean clock arrival with no credit for their common clock
+path, so the 5% derates on the whole latency count against it (about 16 ps
+at FF). Both gates therefore take an earlier tree net, which clocks their
+registers about 20 ps before the mean at SS, inside the ``clocks`` check's
+44.6 ps.

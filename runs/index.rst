@@ -286,3 +286,65 @@ signoff run, written by ``signoff run --record``.
      - 0
      - 7,855.0
      - ``release_4.rst``
+   * - hold_1
+     - 852e8ac
+     - hold buffers of release 1.3 classed by leaf relation, with the tree
+       before hold repair and the estimate-to-route change of hold slack
+     - +15.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 7,855.0
+     - ``hold_1.rst``
+   * - setup_1
+     - 852e8ac, 06d8880
+     - worst setup paths of releases 1.3 and 1.2 traced stage by stage
+     - +15.8
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 7,855.0
+     - ``setup_1.rst``
+   * - recover_1
+     - 83c913b
+     - two Vt recovery trials on the first build of the release 1.4 flow
+     - +15.0 (flow)
+     - 0
+     - +6.2 (FF, flow)
+     - 0
+     - 0
+     - 7,709.7
+     - ``recover_1.rst``
+   * - signoff_10
+     - 7b7c932
+     - one make signoff beside the locked limits, SIGNOFF PASS with
+       ``rebuilt`` and the 1.2% drop goal; hold buffers 630
+     - +16.3
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 7,708.9
+     - ``signoff_10.rst``
+   * - repeat_4
+     - 1cc061f
+     - a second build of the same flow, equal DEF checksums at every stage
+     - +16.3
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 7,708.9
+     - ``repeat_4.rst``
+   * - release_5
+     - 7b7c932
+     - ``signoff run --release`` on the ``signoff_10`` database
+     - +16.3
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 7,708.9
+     - ``release_5.rst``
