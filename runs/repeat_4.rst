@@ -71,3 +71,21 @@ was not run on this build.
      - ``108d8e064fef``
      - ``108d8e064fef``
      - ``cbb5729d0743``
+
+``make hold-classes`` and ``make own-selftest`` then ran on this build, which
+rebuilt the trial, the scan views and the Liberty views that the self-tests
+damage. Every case was refused by name::
+
+    PASS own-selftest
+    PASS trial-selftest
+    PASS scan-selftest
+    PASS clock-slew-selftest: the SPEF without clknet_leaf_0_core_clk_regs was refused, and
+      u_pool/max_q[2][48]$_DFFE_PP_/CLK rose from at most 35.0 to 115.1 ps at ...
+    PASS liberty-selftest
+    PASS tree-report-selftest: the report refused every damaged input by name and wrote nothing
+    PASS grid-selftest: every broken input was refused
+    PASS hold-classes self-test: every damaged input refused by name
+
+The two took 30 minutes 47 seconds. The hold tables of this build equal those
+of ``signoff_10`` but for the paths in their title lines.
+
