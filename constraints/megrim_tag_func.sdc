@@ -4,6 +4,18 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_max_transition 60 -clock_path [all_clocks]
+# DATA LIMITS
+# Data nets switch in at most 150 ps, a sixth of the 891 ps core period. The
+# cell tables are characterized for input transitions up to 320 ps and the
+# SRAM views up to 227 ps, so the limit keeps every lookup well inside them,
+# with the 5% and 10% derates on top.
+set_max_transition 150 [current_design]
+# No net drives more than 48 loads. Before repair, the widest data fanouts
+# after the clocks and the scan enable, in the broadcast, packer, dense head
+# and pool units, drive 60 to 99 loads, and this splits each in two or three.
+# A repair buffer that drove 93 loads once reached 354 ps of extracted slew
+# at FF.
+set_max_fanout 48 [current_design]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

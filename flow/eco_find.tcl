@@ -13,7 +13,17 @@ extract_parasitics -ext_model_file $flow(RCX_RULES)
 write_spef $build/eco.spef
 read_spef -corner ss $build/eco.spef
 read_spef -corner ff $build/eco.spef
-read_constraints $flow(SDC_FILE)
+# The flow's constraints leave scan_en and test_mode free, so the nets that
+# switch only in shift mode (the scan enable tree, the scan hops) are read
+# here too, with the functional mode's limits.
+read_constraints
+
+# SPARES
+# No spare cell is swapped: the spare table lists them.
+set spares {}
+foreach name [spare_names] {
+    dict set spares $name 1
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -43,7 +53,7 @@ foreach pin_name [slew_violators $build/reports/eco_slew_before.txt] {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
         set inst_name [$inst getName]
-        if {$inst_name in $swapped} {
+        if {$inst_name in $swapped || [dict exists $spares $inst_name]} {
             continue
         }
         set master [[$inst getMaster] getName]
@@ -86,7 +96,7 @@ foreach violator [clock_violators $flow(CLOCK_SLEW_LIMIT)] {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+    if {[dict exists $spares [$inst getName]] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
         continue
     }
     set faster [$db findMaster ${stem}SL]

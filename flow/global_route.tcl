@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/spare_flops.tcl
 set ::clock_tree_built 1
 load_stage cts.odb
 
@@ -21,13 +22,19 @@ set before [list [sta::worst_slack -corner ss -max] [sta::total_negative_slack -
 
 # TIMING REPAIR
 # Repairs move cells, so the nets they touch are routed again incrementally.
-# A 93-load net in the pool reached 354 ps of extracted slew against the
-# 320 ps limit, which no driver swap mends, so nets within 20% of the limit
-# and above 48 loads are buffered here as in the placement repair.
+# The limits come from the constraints. Nets are repaired to 20% under the
+# transition limit: on release 1.4, for the 4,003 data nets over 90 ps at
+# global route, the extracted transition of the routed database was at most
+# 1.15 times the estimate for 99% of them and 1.30 times for 99.9% (the worst
+# 1.37). A 20% margin leaves a few nets over the limit for the ECO on the
+# routed database.
 global_route -start_incremental
-set_max_fanout 48 [current_design]
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100
+if {[restore_spare_flops]} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 20
+}
 repair_timing -hold -hold_margin $flow(HOLD_MARGIN)
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/global_route_incremental.rpt

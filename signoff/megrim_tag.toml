@@ -13,6 +13,13 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# DATA LIMITS
+# The transition and fanout limits of both mode SDCs, which the electrical
+# check judges on every net.
+[timing]
+max_slew_ns = 0.150
+max_fanout = 48
+
 # COMMITTED VIEWS
 [[rebuilt]]
 committed = "views/megrim_tag.lef"
