@@ -45,7 +45,7 @@ SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS \
 COMMON = flow/common.tcl $(BUILD)/settings.tcl flow/megrim_tag_flow.sdc \
 	constraints/megrim_tag_func.sdc
 
-.PHONY: all synth floorplan pdn scan global_place scan_stitch repair detail_place \
+.PHONY: all synth floorplan pdn scan global_place spares scan_stitch repair detail_place \
 	cts global_route detail_route eco recover finish gds views final_picture \
 	timing congestion picture check_floorplan handoff views-update paths clean_flow FORCE
 
@@ -64,20 +64,23 @@ $(BUILD)/floorplan.sum: flow/floorplan.tcl flow/pin_order.txt $(COMMON) $(BUILD)
 $(BUILD)/pdn.sum: flow/pdn.tcl $(COMMON) $(BUILD)/floorplan.odb
 $(BUILD)/scan.sum: flow/scan_swap.tcl $(COMMON) $(BUILD)/pdn.odb
 $(BUILD)/global_place.sum: flow/global_place.tcl flow/port_buffers.tcl $(COMMON) $(BUILD)/scan.odb
-$(BUILD)/scan_stitch.sum: flow/scan_stitch.tcl $(COMMON) $(BUILD)/global_place.odb
-$(BUILD)/repair.sum: flow/repair.tcl $(COMMON) $(BUILD)/scan_stitch.odb
+$(BUILD)/spares.sum: flow/spares.tcl $(COMMON) $(BUILD)/global_place.odb
+$(BUILD)/scan_stitch.sum: flow/scan_stitch.tcl $(COMMON) $(BUILD)/spares.odb
+$(BUILD)/repair.sum: flow/repair.tcl flow/spare_flops.tcl $(COMMON) $(BUILD)/scan_stitch.odb
 $(BUILD)/detail_place.sum: flow/detail_place.tcl flow/check_port_buffers.tcl $(COMMON) $(BUILD)/repair.odb
-$(BUILD)/cts.sum: flow/cts.tcl flow/clock_nets.tcl flow/scan_order.tcl flow/cts_repair.tcl $(COMMON) $(BUILD)/placed.odb
-$(BUILD)/global_route.sum: flow/global_route.tcl $(COMMON) $(BUILD)/cts.odb
+$(BUILD)/cts.sum: flow/cts.tcl flow/clock_nets.tcl flow/scan_order.tcl flow/cts_repair.tcl flow/spare_flops.tcl $(COMMON) $(BUILD)/placed.odb
+$(BUILD)/global_route.sum: flow/global_route.tcl flow/spare_flops.tcl $(COMMON) $(BUILD)/cts.odb
 $(BUILD)/detail_route.sum: flow/detail_route.tcl $(COMMON) $(BUILD)/grouted.odb
-$(BUILD)/eco.sum: flow/eco_find.tcl flow/clock_nets.tcl flow/apply_swaps.tcl $(COMMON) $(BUILD)/routed.odb
-$(BUILD)/recover.sum: flow/recover_find.tcl flow/apply_swaps.tcl $(COMMON) $(BUILD)/eco.odb
+$(BUILD)/eco.sum: flow/eco_find.tcl flow/clock_nets.tcl flow/apply_swaps.tcl $(COMMON) $(BUILD)/routed.odb \
+	$(BUILD)/spares.tsv
+$(BUILD)/recover.sum: flow/recover_find.tcl flow/apply_swaps.tcl $(COMMON) $(BUILD)/eco.odb $(BUILD)/spares.tsv
 $(BUILD)/finish.sum: flow/finish.tcl $(COMMON) $(BUILD)/recovered.odb
 $(BUILD)/gds.sum: flow/stream_gds.py $(BUILD)/settings.tcl $(BUILD)/final.odb
 $(BUILD)/extract_ss.sum $(BUILD)/extract_ff.sum: flow/extract.tcl $(COMMON) $(BUILD)/final.odb
 $(BUILD)/views_ss.sum $(BUILD)/views_ff.sum: flow/views.tcl $(COMMON) $(BUILD)/final.odb
 $(BUILD)/abstract.sum: flow/abstract.tcl $(COMMON) $(BUILD)/final.odb
-$(BUILD)/final_picture.sum: flow/final_picture.tcl flow/picture.py $(BUILD)/settings.tcl $(BUILD)/final.odb
+$(BUILD)/final_picture.sum: flow/final_picture.tcl flow/picture.py $(BUILD)/settings.tcl $(BUILD)/final.odb \
+	$(BUILD)/spares.tsv
 $(BUILD)/timing.sum: flow/report_timing.tcl $(COMMON) $(BUILD)/placed.odb
 $(BUILD)/congestion.sum: flow/report_congestion.tcl $(BUILD)/settings.tcl $(BUILD)/placed.odb
 $(BUILD)/picture.sum: flow/picture.tcl flow/picture.py $(BUILD)/settings.tcl $(BUILD)/placed.odb
@@ -119,6 +122,7 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 global_place: $(BUILD)/global_place.odb
+spares: $(BUILD)/spares.odb
 scan_stitch: $(BUILD)/scan_stitch.odb
 repair: $(BUILD)/repair.odb
 detail_place: $(BUILD)/placed.odb
@@ -144,6 +148,13 @@ $(BUILD)/scan.odb: $(BUILD)/scan.sum
 
 $(BUILD)/global_place.odb: $(BUILD)/global_place.sum
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/global_place.log; test $${PIPESTATUS[0]} -eq 0
+
+# Spare cells and their table, which every later stage reads.
+$(BUILD)/spares.odb: $(BUILD)/spares.sum
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(BUILD)/spares.log; test $${PIPESTATUS[0]} -eq 0
+	test -s $(BUILD)/spares.tsv
+
+$(BUILD)/spares.tsv: $(BUILD)/spares.odb
 
 $(BUILD)/scan_stitch.odb: $(BUILD)/scan_stitch.sum
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/scan_stitch.log; test $${PIPESTATUS[0]} -eq 0
@@ -204,7 +215,7 @@ $(BUILD)/views/megrim_tag.lef: $(BUILD)/abstract.sum
 HANDOFF       = build/handoff
 HANDOFF_LOGS  = $(BUILD)/handoff_logs
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/megrim_tag,.gds .lef _ss.lib _ff.lib _shift_ss.lib \
-	_shift_ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc _scan.def .chains)
+	_shift_ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc _scan.def .chains _spares.tsv)
 handoff_copy  = mkdir -p $(HANDOFF) && cp $(1) $@.new && mv $@.new $@
 
 handoff: $(HANDOFF)/MANIFEST.txt
@@ -220,7 +231,7 @@ $(HANDOFF)/megrim_tag.lef: $(BUILD)/views/megrim_tag.lef
 	$(call handoff_copy,$<)
 
 $(addprefix $(HANDOFF)/megrim_tag,_ss.lib _ff.lib _shift_ss.lib _shift_ff.lib _ss.spef _ff.spef \
-		_scan.def .chains): $(HANDOFF)/%: $(BUILD)/views/%
+		_scan.def .chains _spares.tsv): $(HANDOFF)/%: $(BUILD)/views/%
 	$(call handoff_copy,$<)
 
 $(HANDOFF)/megrim_tag_%.sdc: constraints/megrim_tag_%.sdc flow/handoff_sdc.tcl flow/common.tcl \
@@ -283,4 +294,4 @@ clean_flow:
 
 include tests.mk
 include own.mk
-include trial.mk liberty.mk scan.mk slew.mk tree.mk picture.mk grid.mk hold.mk
+include trial.mk liberty.mk scan.mk slew.mk tree.mk picture.mk grid.mk hold.mk data.mk spare.mk

@@ -7,6 +7,10 @@ read_db $build/$::env(SWAP_FROM)
 # replaces it, and may give a reason after them. The routing is not touched.
 set block [ord::get_db_block]
 set db [ord::get_db]
+set spares {}
+foreach name [spare_names] {
+    dict set spares $name 1
+}
 set count 0
 # The names keep the backslashes that the database gives to brackets, so the
 # lines are split on blanks and not read as Tcl lists.
@@ -15,6 +19,9 @@ foreach line [split [string trim [exec cat $swaps]] \n] {
         error "unreadable line in $swaps: $line"
     }
     set inst [$block findInst $name]
+    if {[dict exists $spares $name]} {
+        error "$name is a spare cell, which keeps its master"
+    }
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
         error "$name is not a $old in $::env(SWAP_FROM)"
     }

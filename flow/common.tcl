@@ -71,6 +71,11 @@ proc load_stage {odb {sdc ""}} {
 # one commit can be compared stage by stage.
 proc save_stage {odb} {
     global build
+    # From the spares stage on, every saved database holds the spares as the
+    # spare table lists them.
+    if {$odb ni {floorplan.odb pdn.odb scan.odb global_place.odb}} {
+        hold_spares
+    }
     write_db $build/$odb
     set stage [file rootname $odb]
     set def $build/$stage.digest.def
@@ -358,4 +363,109 @@ proc place_port_buffers {} {
 proc legalize {} {
     place_port_buffers
     detailed_placement
+}
+
+# SPARE CELLS
+# The spare table of the spares stage lists every spare cell with its master,
+# place and tie pins. Later stages take the spares from it, never from a name
+# pattern. Each row comes back as a dict keyed by the header's columns.
+proc spare_table {} {
+    global build
+    set file $build/spares.tsv
+    if {![file exists $file]} {
+        error "no spare table $file"
+    }
+    set stream [open $file]
+    set lines [split [string trim [read $stream]] \n]
+    close $stream
+    set header [split [lindex $lines 0] \t]
+    if {[lindex $header 0] ne "instance" || [llength $lines] < 2} {
+        error "$file has no spare rows"
+    }
+    set rows {}
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line \t]
+        if {[llength $fields] != [llength $header]} {
+            error "unreadable line in $file: $line"
+        }
+        set row {}
+        foreach key $header value $fields {
+            dict set row $key $value
+        }
+        lappend rows $row
+    }
+    return $rows
+}
+
+# Names of the spare cells of the given kinds: gates (with their tie cells),
+# flops, or all.
+proc spare_names {{which all}} {
+    set names {}
+    foreach row [spare_table] {
+        set flop [expr {[dict get $row kind] eq "flop"}]
+        if {$which eq "all" || ($which eq "flops" && $flop) || ($which eq "gates" && !$flop)} {
+            lappend names [dict get $row instance]
+        }
+    }
+    return $names
+}
+
+# Every stage after the spares stage asserts the table against its database:
+# each spare has its master, place and orientation and is fixed; the gates
+# and tie cells are don't-touch, with every tie pin still on its tie net,
+# which is don't-touch too; each flop keeps D on its tie. A spare flop is not
+# don't-touch, since the tree builder and the chain stitching connect it.
+proc hold_spares {} {
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set problems {}
+    set count 0
+    foreach row [spare_table] {
+        set name [dict get $row instance]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend problems "$name is gone"
+            continue
+        }
+        incr count
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] ne [dict get $row master]} {
+            lappend problems "$name is a [[$inst getMaster] getName], not a [dict get $row master]"
+        }
+        if {abs([$box xMin] / $micron - [dict get $row x_um]) > 0.0005
+            || abs([$box yMin] / $micron - [dict get $row y_um]) > 0.0005
+            || [$inst getOrient] ne [dict get $row orient]} {
+            lappend problems "$name moved"
+        }
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            lappend problems "$name is [$inst getPlacementStatus]"
+        }
+        set flop [expr {[dict get $row kind] eq "flop"}]
+        if {!$flop} {
+            $inst setDoNotTouch 1
+        }
+        foreach tie [split [dict get $row ties] ,] {
+            lassign [split $tie =] pin net_name
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+                lappend problems "$name/$pin is off its tie net $net_name"
+                continue
+            }
+            # A flop's tie net still holds its scan input until stitching.
+            set scan_inputs 0
+            foreach other [[$iterm getNet] getITerms] {
+                if {[[$other getMTerm] getName] eq "SI"} {
+                    incr scan_inputs
+                }
+            }
+            if {!$scan_inputs} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+    if {[llength $problems]} {
+        error "[llength $problems] spare cells differ from the spare table: [join [lrange $problems 0 9] {; }]"
+    }
+    puts "spares: $count cells as the spare table lists them"
+    return $count
 }

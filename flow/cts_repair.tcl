@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/spare_flops.tcl
 set ::clock_tree_built 1
 read_db $build/cts_tree.odb
 read_libraries
@@ -23,6 +24,11 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # The database before hold repair is kept for the hold reports.
 repair_timing -setup -repair_tns 100
+if {[restore_spare_flops]} {
+    estimate_parasitics -placement
+    repair_design
+    estimate_parasitics -placement
+}
 write_db $build/cts_prehold.odb
 repair_timing -hold -hold_margin $flow(HOLD_MARGIN)
 legalize

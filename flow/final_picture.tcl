@@ -51,6 +51,32 @@ foreach name {VDD VSS} {
     }
 }
 
+# SPARE CELLS
+# Each cluster's outline, from the spare table, and each spare flop.
+set clusters {}
+foreach row [spare_table] {
+    set inst [$block findInst [dict get $row instance]]
+    if {$inst eq "NULL"} {
+        error "spare [dict get $row instance] not in final.odb"
+    }
+    set box [$inst getBBox]
+    set key "[dict get $row domain] [dict get $row cluster]"
+    if {[dict get $row kind] eq "flop"} {
+        puts $stream "spare_flop [box_microns $box]"
+    }
+    if {![dict exists $clusters $key]} {
+        dict set clusters $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign [dict get $clusters $key] x1 y1 x2 y2
+    dict set clusters $key [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+}
+dict for {key box} $clusters {
+    lassign $box x1 y1 x2 y2
+    puts $stream [format "spare_cluster %.3f %.3f %.3f %.3f" [expr {$x1 / $micron}] [expr {$y1 / $micron}] \
+        [expr {$x2 / $micron}] [expr {$y2 / $micron}]]
+}
+
 # CELL DENSITY
 # Standard-cell area over bins of 4 um, taps and fill left out.
 set bin 4.0

@@ -22,6 +22,8 @@ label = layout.layer(5, 0)
 # The view draws higher layer numbers on top, so the straps come last.
 straps = {"M8": layout.layer(20, 0), "M9": layout.layer(21, 0)}
 region = layout.layer(22, 0)
+spare_cluster = layout.layer(23, 0)
+spare_flop = layout.layer(24, 0)
 
 for line in open(shapes):
     words = line.split()
@@ -55,6 +57,12 @@ for line in open(shapes):
                                             db.DPoint(x1, y2), db.DPoint(x1, y1)], 0.4))
     elif kind == "strap":
         top.shapes(straps[words[1]]).insert(db.DBox(*map(float, words[2:6])))
+    elif kind == "spare_cluster":
+        # A cluster spans about 4 x 0.5 um, so it is drawn 1 um larger all round.
+        x1, y1, x2, y2 = map(float, words[1:5])
+        top.shapes(spare_cluster).insert(db.DBox(x1 - 1.0, y1 - 1.0, x2 + 1.0, y2 + 1.0))
+    elif kind == "spare_flop":
+        top.shapes(spare_flop).insert(db.DBox(*map(float, words[1:5])))
     elif kind == "bin":
         x, y, size, density = map(float, words[1:5])
         step = next(index for index, limit in enumerate(density_steps) if density <= limit)
@@ -72,7 +80,8 @@ view.max_hier()
 
 style = {1: (0x000000, 0x000000, 1), 2: (0x9a9a9a, 0x303030, 0), 3: (0xffb000, 0xc07000, 5),
          4: (0xd00000, 0xd00000, 0), 5: (0x000000, 0x000000, 0),
-         20: (0x20a040, 0x20a040, 9), 21: (0xa040c0, 0xa040c0, 10), 22: (0xe06000, 0xe06000, 0)}
+         20: (0x20a040, 0x20a040, 9), 21: (0xa040c0, 0xa040c0, 10), 22: (0xe06000, 0xe06000, 0),
+         23: (0xff00ff, 0xa000a0, 0), 24: (0x00d0d0, 0x007070, 0)}
 for index, color in enumerate(density_colors):
     style[10 + index] = (color, color, 0)
 iterator = view.begin_layers()

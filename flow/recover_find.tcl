@@ -61,11 +61,17 @@ puts "recover: [dict size $clock_cells] clock network cells keep their Vt"
 # Every other cell in SLVT or LVT can step up one Vt at a time, to the master
 # of the same name and width. Fill, taps and macros have no Vt step.
 set next_vt {SL L L R}
+# Spare cells keep their Vt: the spare table lists them, and a spare has no
+# timed path that would hold it back.
+set spares {}
+foreach name [spare_names] {
+    dict set spares $name 1
+}
 set candidates {}
 foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
     set master [$inst getMaster]
-    if {[$master isBlock] || [dict exists $clock_cells [$inst getName]]} {
+    if {[$master isBlock] || [dict exists $clock_cells [$inst getName]] || [dict exists $spares [$inst getName]]} {
         continue
     }
     if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName]]} {

@@ -333,6 +333,10 @@ proc order_ports {chain} {
     return [list [order_location [$in_buffer findITerm Y]] [order_location [[$out_driver getInst] findITerm A]]]
 }
 
+set order_spares {}
+foreach name [spare_names flops] {
+    dict set order_spares $name 1
+}
 set order_result {}
 set chain 0
 foreach band [concat [order_bands [dict get $order_units core_clk] $order_chains] [list [dict get $order_units cfg_clk]]] {
@@ -362,6 +366,20 @@ for {set chain 0} {$chain < $flow(SCAN_CHAINS)} {incr chain} {
     set flops {}
     foreach unit [lindex $order_result $chain] {
         lappend flops {*}[dict get $unit members]
+    }
+
+    # No spare flop ends a chain, as in scan stitching.
+    set trailing {}
+    while {[llength $flops] > 1 && [dict exists $order_spares [[lindex $flops end] getName]]} {
+        set trailing [linsert $trailing 0 [lindex $flops end]]
+        set flops [lrange $flops 0 end-1]
+    }
+    if {[llength $trailing]} {
+        set index [expr {[llength $flops] - 1}]
+        while {$index > 0 && [dict exists $order_second [lindex $flops [expr {$index - 1}]]]} {
+            incr index -1
+        }
+        set flops [linsert $flops $index {*}$trailing]
     }
     set length [llength $flops]
     lappend chain_lengths $length

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-load_stage global_place.odb
+load_stage spares.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -171,6 +171,10 @@ if {[llength $chains] != $flow(SCAN_CHAINS)} {
 # the last QN in place of the tie cell that synthesis left there.
 set dropped_nets {}
 set unused_outputs 0
+set spare_flops {}
+foreach name [spare_names flops] {
+    dict set spare_flops $name 1
+}
 
 set stream [open $build/reports/scan_chains.txt w]
 puts $stream [format "%-5s %-8s %-60s %-8s %-13s %s" chain position flop clock load_inverted unload_inverted]
@@ -186,6 +190,23 @@ for {set chain 0} {$chain < $flow(SCAN_CHAINS)} {incr chain} {
     set order {}
     foreach unit [lindex $chains $chain] {
         set order [concat $order [lindex $unit 2]]
+    }
+
+    # A spare flop never ends a chain. The last hop runs to the scan output's
+    # buffer, which can lie far off, and repair would resize the spare to
+    # drive it. Trailing spares go before the last function flop that does
+    # not follow a synchronizer's first stage.
+    set trailing {}
+    while {[llength $order] > 1 && [dict exists $spare_flops [[lindex $order end] getName]]} {
+        set trailing [linsert $trailing 0 [lindex $order end]]
+        set order [lrange $order 0 end-1]
+    }
+    if {[llength $trailing]} {
+        set index [expr {[llength $order] - 1}]
+        while {$index > 0 && [lindex $order [expr {$index - 1}]] in $first_stages} {
+            incr index -1
+        }
+        set order [linsert $order $index {*}$trailing]
     }
     set length [llength $order]
     lappend lengths $length
