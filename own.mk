@@ -38,6 +38,10 @@ VT_BEFORE ?= $(FLOW_OUT)/eco.odb
 VT_ODB    ?= $(FLOW_OUT)/final.odb
 VT_SPEF   ?= $(FLOW_OUT)/views/megrim_tag_ss.spef
 VT_SDC    ?= constraints/megrim_tag_func.sdc
+# Spare cells are counted apart from the function cells. An empty VT_SPARES
+# reads a database from before the spares, and is taken out of the
+# environment, since make would pass it on empty.
+VT_SPARES ?= $(FLOW_OUT)/spares.tsv
 POWER_SOURCES   ?= $(RTL) tb/cells/icg_asap7.sv \
   $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 POWER_PERIOD_NS ?= $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'core_clk'))")
@@ -61,9 +65,10 @@ vt-report:
 	  if [ $$stage = before ]; then odb=$(VT_BEFORE); mix=0; else odb=$(VT_ODB); mix=1; fi; \
 	  VT_ODB=$$odb VT_CHECK_MIX=$$mix VT_REPORT=$(OWN_BUILD)/vt_$$stage.txt PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VT_ACTIVITY=$(OWN_BUILD)/power/activity.tsv VT_SPEF=$(VT_SPEF) VT_SDC=$(VT_SDC) \
+	  $(if $(VT_SPARES),VT_SPARES=$(VT_SPARES),env -u VT_SPARES) \
 	    $(VT_OPENROAD) scripts/vt_report.tcl > $(OWN_BUILD)/vt_$$stage.log 2>&1; status=$$?; \
 	  echo "== $$stage recovery"; \
-	  grep -v 'STA-1212' $(OWN_BUILD)/vt_$$stage.log | tail -n 12; \
+	  grep -v 'STA-1212' $(OWN_BUILD)/vt_$$stage.log | tail -n 20; \
 	  if [ $$status -ne 0 ]; then \
 	    grep -q '^FAIL vt-report' $(OWN_BUILD)/vt_$$stage.log || \
 	      echo "FAIL vt-report: openroad stopped with $$status, see $(OWN_BUILD)/vt_$$stage.log"; \
@@ -93,5 +98,5 @@ own-selftest:
 	status=0; \
 	  scripts/own_selftest.sh "$(SCAN_NETLIST)" "$(SCAN_CHAIN_REPORT)" $(RTL) || status=1; \
 	  $(MAKE) -k trial-selftest scan-selftest clock-slew-selftest liberty-selftest tree-report-selftest \
-	    grid-selftest hold-classes-selftest || status=1; \
+	    grid-selftest hold-classes-selftest spare-check-selftest || status=1; \
 	  exit $$status

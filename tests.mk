@@ -60,7 +60,8 @@ ci-flow: build/flow/scan_stitch.odb early
 .PHONY: signoff
 signoff: gds views final_picture check_floorplan
 	status=0; \
-	  $(MAKE) -k handoff paths clock-slew trial lib-compare tree-report tree-picture grid-tracks hold-classes || status=1; \
+	  $(MAKE) -k handoff paths clock-slew trial lib-compare tree-report tree-picture grid-tracks hold-classes \
+	    spare-check data-limits || status=1; \
 	  $(MAKE) tree-report TREE_STAGE=cts || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	  $(MAKE) ir-levels || status=1; \

@@ -29,6 +29,7 @@ views=(
     "megrim_tag_shift.sdc|constraints (SDC)|shift"
     "megrim_tag_scan.def|scan chains (DEF)|shift"
     "megrim_tag.chains|scan chains (table)|shift"
+    "megrim_tag_spares.tsv|spare cells (table)|-"
 )
 names=" MANIFEST.txt MANIFEST.txt.new readback.txt readback.txt.new "
 for view in "${views[@]}"; do

@@ -21,8 +21,9 @@ declare -A expected=(
     [lef]="megrim_tag.lef"
     [gds]="megrim_tag.gds"
     [scan]="megrim_tag.chains megrim_tag_scan.def"
+    [spares]="megrim_tag_spares.tsv"
 )
-order="manifest ss ff func shift lef gds scan"
+order="manifest ss ff func shift lef gds scan spares"
 run() {
     local session=$1
     shift
@@ -57,6 +58,7 @@ MODE=shift run shift sta -no_init -no_splash -exit "$scripts/handoff_readback.tc
 run lef openroad -no_init -no_splash -exit -threads 1 "$scripts/handoff_lef.tcl" &
 run gds "${PYTHON_EXE:-python3}" "$scripts/handoff_gds.py" "$handoff/megrim_tag.gds" "$build/final.def" &
 run scan python3 "$scripts/handoff_scan.py" "$handoff" &
+SPARES=1 run spares sta -no_init -no_splash -exit "$scripts/handoff_readback.tcl" &
 wait
 
 # REPORT

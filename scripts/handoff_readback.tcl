@@ -190,8 +190,9 @@ proc check_model {library corner} {
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
-if {$corner eq "" && $mode eq ""} {
-    fail readback "neither CORNER nor MODE given"
+set spares [expr {[info exists ::env(SPARES)] ? $::env(SPARES) : ""}]
+if {$corner eq "" && $mode eq "" && $spares eq ""} {
+    fail readback "neither CORNER, MODE nor SPARES given"
 }
 
 if {$corner ne ""} {
@@ -344,4 +345,128 @@ if {$mode ne ""} {
         set clean "check_setup clean but for $memory_fed endpoints fed only by memory outputs, whose clocks test mode stops"
     }
     pass $sdc "read alone on the netlist without messages, $clean, clocks [join $clocks {, }]"
+}
+
+if {$spares ne ""} {
+    set view megrim_tag_spares.tsv
+    if {![file exists $handoff/$view]} {
+        fail $view "missing from $handoff"
+    }
+    read_netlist WC_NLDM_LIB_FILES
+
+    # SPARE TABLE
+    set columns {instance master vt kind domain cluster x_um y_um orient tie_nets clock_leaf chain position}
+    set stream [open $handoff/$view]
+    set lines [split [string trimright [read $stream] \n] \n]
+    close $stream
+    if {[split [lindex $lines 0] \t] ne $columns} {
+        fail $view "the header is not '$columns'"
+    }
+    set rows {}
+    set wanted {}
+    set number 1
+    foreach line [lrange $lines 1 end] {
+        incr number
+        set fields [split $line \t]
+        if {[llength $fields] != [llength $columns]
+            || ![string is double -strict [lindex $fields 6]] || ![string is double -strict [lindex $fields 7]]} {
+            fail $view "line $number not understood: $line"
+        }
+        set row {}
+        foreach key $columns value $fields {
+            dict set row $key $value
+        }
+        lappend rows $row
+        dict set wanted [dict get $row instance] 1
+    }
+    if {![llength $rows]} {
+        fail $view "no spare rows"
+    }
+
+    # PLACEMENT
+    # The spares are read from the COMPONENTS section of final.def, which the
+    # layout session compares with the hand-off GDS.
+    set def $build/final.def
+    if {![file exists $def]} {
+        fail $view "no $def"
+    }
+    set units ""
+    set placed {}
+    set inside 0
+    set stream [open $def]
+    while {[gets $stream line] >= 0} {
+        if {!$inside} {
+            regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> units
+            set inside [string match "COMPONENTS *" $line]
+            continue
+        }
+        if {[string match "END COMPONENTS*" $line]} {
+            break
+        }
+        if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s(.*)$} $line -> name master rest] && [dict exists $wanted $name]} {
+            if {![regexp {\+\s+(FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $rest -> status x y orient]} {
+                fail $view "$def: component $name not understood: $line"
+            }
+            dict set placed $name [list $master $status $x $y $orient]
+        }
+    }
+    close $stream
+    if {$units eq "" || !$inside} {
+        fail $view "$def has no UNITS or no COMPONENTS section"
+    }
+    set def_orient {R0 N R90 W R180 S R270 E MY FN MYR90 FW MX FS MXR90 FE}
+
+    # ROWS
+    proc pin_net {pin} {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        return [expr {[llength $net] ? [get_full_name $net] : "-"}]
+    }
+    set problems {}
+    set flops 0
+    foreach row $rows {
+        set name [dict get $row instance]
+        set cell [get_cells -quiet $name]
+        if {![llength $cell]} {
+            lappend problems "$name is not in megrim_tag.v"
+            continue
+        }
+        if {[get_property $cell ref_name] ne [dict get $row master]} {
+            lappend problems "$name is a [get_property $cell ref_name] in megrim_tag.v, the table has [dict get $row master]"
+        }
+        foreach entry [split [dict get $row tie_nets] ,] {
+            lassign [split $entry =] pin net
+            if {[pin_net $name/$pin] ne $net} {
+                lappend problems "$name/$pin is on [pin_net $name/$pin] in megrim_tag.v, the table has $net"
+            }
+        }
+        if {[dict get $row kind] eq "flop"} {
+            incr flops
+            lassign [split [dict get $row clock_leaf] ,] net buffer
+            set buffer_cell [get_cells -quiet $buffer]
+            set output {}
+            if {[llength $buffer_cell] == 1} {
+                set output [get_pins -quiet -of_objects $buffer_cell -filter "direction == output"]
+            }
+            if {[pin_net $name/CLK] ne $net || [llength $output] != 1 || [pin_net [get_full_name $output]] ne $net} {
+                lappend problems "$name/CLK is on [pin_net $name/CLK] in megrim_tag.v, the table has the leaf [dict get $row clock_leaf]"
+            }
+        }
+        if {![dict exists $placed $name]} {
+            lappend problems "$name is not placed in final.def"
+            continue
+        }
+        lassign [dict get $placed $name] master status x y orient
+        set expected [expr {[dict exists $def_orient [dict get $row orient]] ? [dict get $def_orient [dict get $row orient]] : "?"}]
+        if {$master ne [dict get $row master] || $status ne "FIXED" || $orient ne $expected
+            || $x != round([dict get $row x_um] * $units) || $y != round([dict get $row y_um] * $units)} {
+            lappend problems [format "%s is %s %s at (%.3f, %.3f) um %s in final.def, the table has %s FIXED at (%s, %s) um %s" \
+                $name $master $status [expr {double($x) / $units}] [expr {double($y) / $units}] $orient \
+                [dict get $row master] [dict get $row x_um] [dict get $row y_um] $expected]
+        }
+    }
+    if {[llength $problems]} {
+        fail $view "[llength $problems] [expr {[llength $problems] == 1 ? "difference" : "differences"}],\
+            first: [join [lrange $problems 0 2] {; }]"
+    }
+    pass $view "[llength $rows] spare cells with their masters and tie nets in megrim_tag.v, $flops flops on their clock leaves, each FIXED in final.def at its listed place and orientation"
 }

@@ -17,12 +17,79 @@ if {$block eq "NULL"} {
     error "$odb holds no block"
 }
 
+# SPARE TABLE
+# Without a table every standard cell counts as a function cell, as in the
+# databases from before the spare cells.
+set spare_groups {}
+if {[info exists ::env(VT_SPARES)]} {
+    set spare_file $::env(VT_SPARES)
+    set columns {instance master vt kind domain cluster x_um y_um orient ties}
+    set table_problems {}
+    if {![file isfile $spare_file] || ![file readable $spare_file]} {
+        lappend table_problems "spare table $spare_file not found or unreadable"
+    } else {
+        set stream [open $spare_file]
+        set table_lines [split [string trim [read $stream] \n] \n]
+        close $stream
+        if {[lindex $table_lines 0] ne [join $columns \t] || [llength $table_lines] < 2} {
+            lappend table_problems "spare table $spare_file has no header or no rows"
+            set table_lines {}
+        }
+        set unreadable {}
+        set missing {}
+        set changed {}
+        foreach line [lrange $table_lines 1 end] {
+            set fields [split $line \t]
+            lassign $fields name master_name vt kind
+            if {[llength $fields] != [llength $columns] || [dict exists $spare_groups $name]
+                || $kind ni {inverter buffer nand2 nor2 aoi21 oai21 aoi22 xor2 xnor2 tie flop}} {
+                lappend unreadable $line
+                continue
+            }
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend missing $name
+                continue
+            }
+            if {[[$inst getMaster] getName] ne $master_name} {
+                lappend changed "$name ([[$inst getMaster] getName])"
+            }
+            dict set spare_groups $name [expr {$kind in {tie flop} ? $kind : "gate"}]
+        }
+        if {[llength $unreadable]} {
+            lappend table_problems "[llength $unreadable] unreadable or repeated lines in $spare_file, e.g. {[string map {\t " "} [lindex $unreadable 0]]}"
+        }
+        if {[llength $missing]} {
+            lappend table_problems "[llength $missing] spare cells of $spare_file not in $odb, e.g. [lrange $missing 0 4]"
+        }
+        if {[llength $changed]} {
+            lappend table_problems "[llength $changed] spare cells with another master than in $spare_file, e.g. [lrange $changed 0 4]"
+        }
+    }
+    # The report is written with the verdict alone, so that no earlier report
+    # is taken for this one.
+    if {[llength $table_problems]} {
+        set verdict "FAIL vt-report: [join $table_problems {, }]"
+        file mkdir [file dirname $report]
+        set stream [open $report w]
+        puts $stream "database        $odb\n$verdict"
+        close $stream
+        puts $verdict
+        exit 1
+    }
+}
+
 # CELLS BY VT
 # Fill, taps and decaps carry no logic and stay out of the mix, as do the macros.
 set flavours {R RVT L LVT SL SLVT}
 set counts {R 0 L 0 SL 0}
 set other {}
 set macros {}
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set function_counts {R 0 L 0 SL 0}
+set function_other 0
+set cell_count {function 0 gate 0 flop 0 tie 0}
+set cell_area {function 0.0 gate 0.0 flop 0.0 tie 0.0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -34,10 +101,23 @@ foreach inst [$block getInsts] {
         || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
         continue
     }
+    set group function
+    if {[dict exists $spare_groups [$inst getName]]} {
+        set group [dict get $spare_groups [$inst getName]]
+    }
+    dict incr cell_count $group
+    dict set cell_area $group [expr {[dict get $cell_area $group]
+                                     + [$master getWidth] * [$master getHeight] / $micron / $micron}]
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> suffix]} {
         dict incr counts $suffix
+        if {$group eq "function"} {
+            dict incr function_counts $suffix
+        }
     } else {
         dict incr other $name
+        if {$group eq "function"} {
+            incr function_other
+        }
     }
 }
 set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]
@@ -86,6 +166,36 @@ if {[llength $power] != 24} {
 }
 set leakage_total [lindex $power 2]
 set leakage_macro [lindex $power 18]
+
+# Internal, switching, leakage and total power summed over the given cells.
+proc power_sum {cells} {
+    set sums {0.0 0.0 0.0 0.0}
+    foreach cell $cells {
+        set sums [lmap sum $sums part [sta::instance_power $cell [sta::cmd_scene]] {expr {$sum + $part}}]
+    }
+    return $sums
+}
+
+# Spares by their database names, which keep the backslashes that get_cells
+# would read as escapes.
+set spare_cells {}
+set spare_flops {}
+set spare_ties {}
+set spare_full_names {}
+if {[dict size $spare_groups]} {
+    foreach cell [get_cells *] {
+        set name [[sta::sta_to_db_inst $cell] getName]
+        if {[dict exists $spare_groups $name]} {
+            lappend spare_cells $cell
+            dict set spare_full_names [get_full_name $cell] 1
+            switch [dict get $spare_groups $name] {
+                flop {lappend spare_flops $cell}
+                tie {lappend spare_ties $cell}
+            }
+        }
+    }
+    set spare_leakage [lindex [power_sum $spare_cells] 2]
+}
 
 # WORKLOAD ACTIVITY
 # The table holds each simulated RTL signal bit with its transitions and duty
@@ -171,6 +281,10 @@ if {$activity_table ne ""} {
     }
     set word_widths {}
     foreach pin [all_registers -output_pins] {
+        # Spare flops have no RTL register, and their D is tied.
+        if {[dict exists $spare_full_names [get_full_name [get_cells -of_objects $pin]]]} {
+            continue
+        }
         set port_name [get_property $pin lib_pin_name]
         set cell_name [rtl_name [get_full_name [get_cells -of_objects $pin]]]
         switch -- $port_name {
@@ -223,6 +337,18 @@ if {$activity_table ne ""} {
     set pins [expr {$annotated + $unannotated}]
     set source_share [expr {100.0 * $matched / [llength $sources]}]
 
+    # A tie output has no input to propagate from, so the power engine would
+    # give it the default input activity (0.1 per ps in these libraries) and
+    # the spare gates would switch. The spare ties are held at their constant
+    # instead, after the summary above so that they are not counted as
+    # workload sources.
+    foreach cell $spare_ties {
+        set duty [expr {[string match TIEHI* [get_property [get_property $cell liberty_cell] name]] ? 1.0 : 0.0}]
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set_power_activity -pins $pin -density 0.0 -duty $duty
+        }
+    }
+
     set power [sta::design_power [sta::cmd_scene]]
     if {[llength $power] != 24 || [lsearch -regexp $power {(?i)nan|inf}] >= 0} {
         error "unexpected power result with activity: $power"
@@ -258,6 +384,69 @@ if {$activity_table ne ""} {
     lappend activity_lines "workload        no activity table given, leakage without activity only"
 }
 
+# SPARE POWER
+# A spare flop's clock power is its own internal power plus its part of the
+# clock nets that reach its CLK pin. Each such net's driver power is shared
+# out by Liberty pin capacitance, the spare CLK pins' part against every load
+# pin of the net. A net driven from a port has no driver power to share.
+set spare_power_lines {}
+if {$activity_table ne "" && [dict size $spare_groups]} {
+    set scene [sta::cmd_scene]
+    set spare_power [power_sum $spare_cells]
+    set flop_internal [lindex [power_sum $spare_flops] 0]
+    set clock_pins {}
+    set clock_nets {}
+    foreach flop $spare_flops {
+        set pin [$flop find_pin CLK]
+        set net [expr {$pin eq "NULL" ? "NULL" : [$pin net]}]
+        if {$net eq "NULL"} {
+            lappend problems "spare flop [get_full_name $flop] has no clock net"
+            continue
+        }
+        dict set clock_pins [get_full_name $pin] 1
+        dict set clock_nets [get_full_name $net] $net
+    }
+    set driver_share 0.0
+    set port_driven 0
+    dict for {net_name net} $clock_nets {
+        set spare_cap 0.0
+        set net_cap 0.0
+        set driver_power 0.0
+        if {[llength [get_ports -quiet -of_objects $net -filter "direction == input"]]} {
+            incr port_driven
+        }
+        foreach pin [get_pins -of_objects $net] {
+            if {[$pin is_top_level_port]} {
+                continue
+            } elseif {[$pin is_driver]} {
+                set driver_power [expr {$driver_power + [lindex [sta::instance_power [$pin instance] $scene] 3]}]
+            } elseif {[$pin is_load] && [$pin liberty_port] ne "NULL"} {
+                set cap [[$pin liberty_port] capacitance $scene max]
+                set net_cap [expr {$net_cap + $cap}]
+                if {[dict exists $clock_pins [get_full_name $pin]]} {
+                    set spare_cap [expr {$spare_cap + $cap}]
+                }
+            }
+        }
+        if {$net_cap <= 0.0} {
+            lappend problems "no pin capacitance on spare clock net $net_name"
+            continue
+        }
+        set driver_share [expr {$driver_share + $driver_power * $spare_cap / $net_cap}]
+    }
+    set clock_group [lindex $power 15]
+    set spare_clock [expr {$flop_internal + $driver_share}]
+
+    lassign $spare_power spare_internal spare_switching spare_leakage_active spare_total_power
+    lappend spare_power_lines [format "spare power     %.4f mW: internal %.4f, switching %.4f, leakage %.6f mW, with the %d spare tie outputs held constant" \
+        [expr {$spare_total_power * 1e3}] [expr {$spare_internal * 1e3}] [expr {$spare_switching * 1e3}] \
+        [expr {$spare_leakage_active * 1e3}] [llength $spare_ties]]
+    lappend spare_power_lines [format "spare clock     %.4f mW, %.2f%% of the clock group's %.3f mW: flop internal %.4f mW, clock drivers %.4f mW over %d nets (%d driven by a port)" \
+        [expr {$spare_clock * 1e3}] [expr {100.0 * $spare_clock / $clock_group}] [expr {$clock_group * 1e3}] \
+        [expr {$flop_internal * 1e3}] [expr {$driver_share * 1e3}] [dict size $clock_nets] $port_driven]
+    lappend spare_power_lines "clock method    spare flop internal power, plus for each clock net of a spare CLK pin its driver's power times the spare CLK pins' share of the net's load pin capacitance"
+}
+
 # REPORT
 set share {}
 foreach suffix {R L SL} {
@@ -279,6 +468,30 @@ if {[llength $unbound]} {
     lappend lines "without Liberty [llength $unbound] instances, e.g. [lrange $unbound 0 4]"
 }
 lappend lines {*}$activity_lines
+
+# Spare cells apart from the function cells
+if {[dict size $spare_groups]} {
+    set function_total [dict get $cell_count function]
+    foreach {label group} {{function cells} function {spare gates} gate {spare flops} flop {spare tie cells} tie} {
+        lappend lines [format "%-15s %6d  %9.2f um2" $label [dict get $cell_count $group] [dict get $cell_area $group]]
+    }
+    foreach suffix {R L SL} {
+        lappend lines [format "%-15s %6d  %5.1f%%" "function [dict get $flavours $suffix]" \
+            [dict get $function_counts $suffix] [expr {100.0 * [dict get $function_counts $suffix] / $function_total}]]
+    }
+    if {$function_other} {
+        lappend lines [format "%-15s %6d  (no Vt suffix)" "function other" $function_other]
+    }
+    set leakage_cells [expr {$leakage_total - $leakage_macro}]
+    lappend lines [format "spare leakage   %.6f mW at TT, %.2f%% of the standard cells and %.3f%% of the total" \
+        [expr {$spare_leakage * 1e3}] [expr {100.0 * $spare_leakage / $leakage_cells}] \
+        [expr {100.0 * $spare_leakage / $leakage_total}]]
+    lappend lines {*}$spare_power_lines
+    set spare_total [expr {[dict get $cell_count gate] + [dict get $cell_count flop] + [dict get $cell_count tie]}]
+    if {$spare_total != [dict size $spare_groups]} {
+        lappend problems "[expr {[dict size $spare_groups] - $spare_total}] spare cells counted as fill, tap, decap or macros"
+    }
+}
 
 if {$check_mix && [dict get $share SL] > $slvt_max} {
     lappend problems [format "SLVT %.1f%% above %.0f%%" [dict get $share SL] $slvt_max]
