@@ -12,6 +12,7 @@
 #                   placement or global_route for the estimate that the repair
 #                   of that stage sees
 #   LIMITS_ALL      optional: a table of every signal net
+#   LIMITS_IDEAL_CLOCKS  optional: 1 for a database from before the tree
 #   LIMITS_SDC      the mode's constraints
 #   LIMITS_SLEW_PS, LIMITS_FANOUT
 #                   optional: limits set on top of the constraints, to judge a
@@ -20,7 +21,9 @@
 #                   it with the suffix .tsv
 source [file dirname [info script]]/../flow/common.tcl
 source [file dirname [info script]]/../flow/clock_nets.tcl
-set ::clock_tree_built 1
+# A database from before the tree is read with ideal clocks, so that the
+# unbuilt clock nets do not slow the flop outputs.
+set ::clock_tree_built [expr {!([info exists ::env(LIMITS_IDEAL_CLOCKS)] && $::env(LIMITS_IDEAL_CLOCKS))}]
 
 proc fail {message} {
     puts "FAIL data-limits: $message"
@@ -157,6 +160,18 @@ proc net_class {net driver loads} {
     set name [get_full_name $net]
     if {[dict exists $clock_nets $name]} {
         return clock
+    }
+    # Before the tree the clock nets are found by their pins: a clock gate's
+    # output, or a load that the LEF marks as a clock pin.
+    if {$driver ne "" && ![$driver is_top_level_port]
+        && [string match ICG* [get_property [$driver instance] ref_name]]} {
+        return clock
+    }
+    foreach pin $loads {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            return clock
+        }
     }
     if {[dict exists $tree_of $name]} {
         return [dict get $tree_of $name]

@@ -718,9 +718,11 @@ dict for {name result} $classes {
 
     # The latest register reached sets the need, so it stands for the port.
     if {$class eq "port input"} {
-        set registers [lmap end $ends {expr {[lindex $end 0] eq "pin" && [lindex $end 3] eq "register" ? $end : [continue]}}]
+        # An SRAM input captures like a register. Its LEF does not mark the
+        # clock pin, so that comes from Liberty.
+        set registers [lmap end $ends {expr {[lindex $end 0] eq "pin" && [lindex $end 3] in {register macro} ? $end : [continue]}}]
         if {![llength $registers]} {
-            problem "port input hold buffer [plain $name] reaches no register"
+            problem "port input hold buffer [plain $name] reaches no register or SRAM"
             continue
         }
         set latest ""
@@ -730,6 +732,13 @@ dict for {name result} $classes {
             foreach iterm [$register getITerms] {
                 if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
                     set clock_mterm [[$iterm getMTerm] getName]
+                }
+            }
+            if {$clock_mterm eq "" && [[$register getMaster] isBlock]} {
+                foreach port [get_lib_pins -quiet */[[$register getMaster] getName]/*] {
+                    if {[get_property $port is_clock]} {
+                        set clock_mterm [get_name $port]
+                    }
                 }
             }
             if {[catch {
