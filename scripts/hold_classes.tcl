@@ -561,6 +561,38 @@ proc cone_clocks {net side} {
     return $clocks
 }
 
+# Registers, SRAMs and clock gates in the fanout cone of a cell, through
+# every combinational cell.
+proc capture_ends {inst} {
+    set ends {}
+    set seen {}
+    set stack [list $inst]
+    while {[llength $stack]} {
+        set inst [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        foreach output [$inst getITerms] {
+            set net [$output getNet]
+            if {![$output isOutputSignal] || $net eq "NULL" || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                set kind [kind $load]
+                if {$kind in {register macro gate}} {
+                    lappend ends [list pin [$load getName] [[$iterm getMTerm] getName] $kind]
+                } elseif {$kind in {buffer inverter logic}} {
+                    lappend stack $load
+                }
+            }
+        }
+    }
+    return $ends
+}
+
 # CLASSES
 # The first class that fits is taken, so a chain from a reg_* input to
 # core_clk logic is a crossing and not a port input.
@@ -718,11 +750,17 @@ dict for {name result} $classes {
 
     # The latest register reached sets the need, so it stands for the port.
     if {$class eq "port input"} {
-        # An SRAM input captures like a register. Its LEF does not mark the
-        # clock pin, so that comes from Liberty.
-        set registers [lmap end $ends {expr {[lindex $end 0] eq "pin" && [lindex $end 3] in {register macro} ? $end : [continue]}}]
+        # An SRAM input or a clock gate's enable captures like a register.
+        # The SRAM's LEF does not mark its clock pin, so that comes from
+        # Liberty.
+        set registers [lmap end $ends {expr {[lindex $end 0] eq "pin" && [lindex $end 3] in {register macro gate} ? $end : [continue]}}]
         if {![llength $registers]} {
-            problem "port input hold buffer [plain $name] reaches no register or SRAM"
+            # A hold buffer ahead of a logic cone: the capture points lie
+            # beyond it.
+            set registers [capture_ends $inst]
+        }
+        if {![llength $registers]} {
+            problem "port input hold buffer [plain $name] reaches no register, SRAM or clock gate"
             continue
         }
         set latest ""
