@@ -506,7 +506,10 @@ set function_count {core 0 cfg 0}
 set function_area {core 0.0 cfg 0.0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $spare_of [$inst getName]]} {
+    # Tie cells count with the function cells, as in the flow's cell area;
+    # taps and fill do not.
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}
+        || [dict exists $spare_of [$inst getName]]} {
         continue
     }
     set group [$inst getGroup]
