@@ -138,7 +138,12 @@ def table_one(final, prehold, margin, output):
         raise TableError("the FF and SS runs of the final database list different hold buffers")
     for name, row in buffers["ff"].items():
         other = buffers["ss"][name]
-        for column in ("class", "end_pin", "launch", "capture", "leaf_relation", "port_register"):
+        # A port input buffer that reaches several registers stands for the
+        # latest of them, and the latest can differ between the corners.
+        columns = ("class", "end_pin", "launch", "capture", "leaf_relation", "port_register")
+        if row["class"] == "port input":
+            columns = ("class", "launch", "capture", "leaf_relation")
+        for column in columns:
             if row[column] != other[column]:
                 raise TableError(f"hold buffer {name}: {column} is {row[column]} at FF, {other[column]} at SS")
 
