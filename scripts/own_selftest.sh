@@ -71,6 +71,10 @@ cat >"$out/all_slvt.tcl" <<EOF
 read_db {$vt_source}
 set db [ord::get_db]
 foreach inst [[ord::get_db_block] getInsts] {
+    # The spare cells are don't-touch and keep their masters.
+    if {[\$inst isDoNotTouch]} {
+        continue
+    }
     set name [[\$inst getMaster] getName]
     if {[regexp {^(?!TAPCELL|FILLER|DECAP)(.*)_ASAP7_75t_R\$} \$name -> base]} {
         \$inst swapMaster [\$db findMaster \${base}_ASAP7_75t_SL]

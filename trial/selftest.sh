@@ -65,12 +65,14 @@ if mode in ("closed", "narrow"):
     at = text.index(marker, obs) + len(marker)
     text = text[:at] + extra + text[at:]
 elif mode == "hole":
-    # A hole over the M3 wire that takes cand_data[0] from its pin into the block.
+    # A hole over a routed M3 wire, given as HOLE=x1,y1,x2,y2 in um.
+    import os
+    hx1, hy1, hx2, hy2 = map(float, os.environ["HOLE"].split(","))
     whole = "    LAYER M3 ;\n     RECT  0 0 176.04 111.24 ;\n"
     if text.count(whole) != 1:
         sys.exit("M3 obstruction is not one rectangle over the die")
-    split = ("    LAYER M3 ;\n     RECT  0 0 176.04 0.6 ;\n     RECT  0 1.4 176.04 111.24 ;\n"
-             "     RECT  0 0.6 50.06 1.4 ;\n     RECT  50.11 0.6 176.04 1.4 ;\n")
+    split = (f"    LAYER M3 ;\n     RECT  0 0 176.04 {hy1:.3f} ;\n     RECT  0 {hy2:.3f} 176.04 111.24 ;\n"
+             f"     RECT  0 {hy1:.3f} {hx1:.3f} {hy2:.3f} ;\n     RECT  {hx2:.3f} {hy1:.3f} 176.04 {hy2:.3f} ;\n")
     text = text.replace(whole, split)
 open(target, "w").write(text)
 EOF
@@ -98,12 +100,31 @@ else
 fi
 
 # UNCOVERED WIRE
-if edit_abstract "$out/hole" hole; then
+# The hole lies over the middle of the first routed M3 segment of at least
+# 2 um in the final DEF, so that it follows the routing of the release.
+hole=$(python3 - "$build/final.def" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+nets = text[text.index("\nNETS "):]
+pattern = r"(?:ROUTED|NEW) M3 \( (\d+) (\d+) \) \( (\S+) (\S+) \)"
+for match in re.finditer(pattern, nets):
+    x1, y1, x2, y2 = match.groups()
+    x2 = x1 if x2 == "*" else x2
+    y2 = y1 if y2 == "*" else y2
+    x1, y1, x2, y2 = map(int, (x1, y1, x2, y2))
+    if abs(x2 - x1) + abs(y2 - y1) >= 2000:
+        cx, cy = (x1 + x2) / 2000, (y1 + y2) / 2000
+        print(f"{cx - 0.1:.3f},{cy - 0.1:.3f},{cx + 0.1:.3f},{cy + 0.1:.3f}")
+        break
+EOF
+)
+if [ -n "$hole" ] && HOLE=$hole edit_abstract "$out/hole" hole; then
     expect_fail readback_uncovered_wire '^FAIL handoff: megrim_tag.lef: .*neither under an obstruction nor a pin' \
         env HANDOFF="$out/hole" FLOW_BUILD="$build" \
         openroad -no_init -no_splash -exit -threads 1 scripts/handoff_lef.tcl
 else
-    broken readback_uncovered_wire "M3 obstruction of $lef not as expected"
+    broken readback_uncovered_wire "no routed M3 wire in $build/final.def, or M3 obstruction of $lef not as expected"
 fi
 
 # MOVED TOP WIRE
