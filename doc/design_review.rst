@@ -448,3 +448,124 @@ them from the clock tree stage on. The placed database is unchanged.
      - repair_design runs after the chains are stitched and before timing
        repair.
      - the ``cts`` stage's repair log
+
+Review of release 1.4 for tape-out
+----------------------------------
+
+These findings came from reading release 1.4 as a block that goes to
+tape-out and whose next job is a metal-only change, and from the data limits
+report on its routed database. Release 1.5 acts on them from the spares
+stage on, after global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 47
+     - Every standard cell served the function, so a logic change found after
+       tape-out (a wrong sense, a missing mask, a state bit) needed a new set
+       of every mask.
+     - high
+     - A pool of RVT spare gates and scan flops in clusters near the logic,
+       inputs tied low and outputs open, kept through every stage by the
+       spare table and named in the hand-off (the plan, Spare cells).
+     - ``make spare-check`` and its self-test, the hand-off read-back
+   * - 48
+     - Both SDCs limited only the clock paths. On release 1.4's routed
+       database at SS, 1,437 data nets were over 150 ps (727 scan hops, 527
+       logic nets, 165 scan enable nets, 17 SRAM nets, one test mode net),
+       the worst at 312.7 ps, and a chip flow that read the hand-off SDC got
+       no data limit.
+     - medium
+     - ``set_max_transition 150`` and ``set_max_fanout 48`` on the design in
+       both mode SDCs and in the signoff configuration; every repair takes
+       them from the SDC.
+     - signoff ``electrical`` in both modes at SS, TT and FF, ``make
+       data-limits``
+   * - 49
+     - A spare flop with its clock tied off stops scan stitching, one added
+       after stitching stops the scan order, and one left out of the chains
+       fails the floorplan check and the scan shift simulation.
+     - medium
+     - The spares go in before stitching, each flop on the root of its
+       domain's tree with SE on the scan enable, and the spare check judges a
+       flop by what the tree and the chains may change: master, place, tied
+       D, a leaf of its own clock and a place in a chain.
+     - ``make spare-check`` (the flop cases of its self-test), ``make
+       scan-shift``, the floorplan check
+   * - 50
+     - A ``cfg_clk`` spare flop outside the register port region fails the
+       floorplan check's region verdict and pulls the ``cfg_clk`` tree across
+       the core.
+     - medium
+     - The ``cfg_clk`` clusters are placed inside the region and join its
+       group; the core clusters keep out of it.
+     - the floorplan check, ``make spare-check``
+   * - 51
+     - Vt recovery steps any LVT or SLVT cell whose slack clears its floor,
+       and a spare has no timed path, so an unlisted fast spare would change
+       master.
+     - medium
+     - Every spare is RVT. Recovery and the slew ECO skip the spare table,
+       and the swap step refuses a listed cell.
+     - ``make spare-check`` (master of every spare), the stages' check of
+       the spare table
+   * - 52
+     - The slew ECO read only the functional SDC, where ``scan_en`` and
+       ``test_mode`` are constant, and a global-route estimate read a routed
+       48-load net at a third of its extracted delay (``setup_1``), so a
+       150 ps limit could be missed on routed or shift-only nets that no
+       later stage repairs.
+     - medium
+     - The ECO reads the flow SDC, which leaves both ports free. The repair
+       at global route keeps a 20% margin, from release 1.4's data nets over
+       90 ps: the routed transition was at most 1.15 times the estimate for
+       99% of them and 1.30 times for 99.9%.
+     - signoff ``electrical`` in both modes, the ``eco`` stage's report
+   * - 53
+     - The placement repair sized up a spare flop that stitching had put last
+       in the ``cfg_clk`` chain, where it drove ``scan_out[7]`` 145 um away,
+       and the tree stage's repair sized up two more on hops between leaves.
+       A flop in the tree can't be don't-touch, and with the spare flops
+       don't-touch repair_design stopped (RSZ-3006) on the nets that they
+       load.
+     - medium
+     - No spare flop ends a chain, in stitching and in the tree order. A
+       spare flop that a repair sizes up anyway takes back its master, and a
+       buffer beside it drives the hop (``flow/spare_flops.tcl``).
+     - the stages' check of the spare table, ``make spare-check``
+   * - 54
+     - A don't-touch net takes no new or removed pin (ODB-0372), so scan
+       stitching could not take a spare flop's scan input off its tie net.
+     - low
+     - A tie net becomes don't-touch once no scan input is left on it.
+     - the ``scan_stitch`` stage
+   * - 55
+     - Setup at SS fell from +16.3 to +6.4 ps. Before Vt recovery the worst
+       path of release 1.5 is the register port crossing from
+       ``u_cdc_handshake/hold_addr[1]`` to ``u_regs/core_rdata[19]`` under its
+       891 ps bound. Its data path grew from 642 to 870 ps: it carries six
+       repair buffers for the data limits (250 ps) where release 1.4 had two
+       (98 ps), though the gates behind them are faster, and four hold
+       buffers (142 ps) that hold repair put on it for the shift mode, whose
+       one clock reaches both trees. It had 231 ps of slack in release 1.4. Recovery then
+       fills the ``core_clk`` paths down to that floor, where the worst of
+       them had +27.1 ps before recovery (+16.2 ps in release 1.4).
+     - low
+     - None in this release. Recovery keeps its rule of not lowering the
+       worst slack, and no cell is kept fast to buy setup.
+     - ``signoff_11`` (slack), the path reports of ``make paths``
+   * - 56
+     - The data limits cost area: the placer's timing-driven repair kept
+       3,852 buffers against 1,481, and the function cells came to
+       7,930.0 um2 against the goal of 7,780 um2 (7,708.9 in release 1.4).
+     - low
+     - Repairing the final global placement in place of the placer's
+       buffering gave more area (7,847 against 7,660 um2 after the placement
+       repair), so the placer's buffering stays. The goal stays missed.
+     - ``data_1``, ``signoff_11``

@@ -8,17 +8,17 @@ views in ``build/handoff/``, lists each with its size, sha256 and the commit
 that built it in ``MANIFEST.txt``, and reads every view back with the tool that
 consumes it (``readback.txt``). ``make signoff`` builds the folder as well.
 
-These notes go with release 1.4, commit 7b7c932, which is the flow of
-1cc061f with its rebuilt views. Its scan chains are stitched again once the
-clock trees exist, so that consecutive flops share a
-clock leaf, the clock gates of the input port registers take an earlier tree
-net, and hold repair works to a 10 ps margin. The layout is new from the
-clock tree stage on, so every view is rebuilt. The interface, the pins, the
-outline and the power grid are those of release 1.3. Figures of the design
-are from run ``signoff_10`` of that commit unless a row names another
-source, with the read-back, the routing trial and the Liberty comparison.
-The abstract and the Liberty views are also committed under ``views/``, and
-signoff checks that ``make signoff`` rebuilds them.
+These notes go with release 1.5, commit 7d01110, which is the flow of
+916e0e2 with its rebuilt views. Release 1.5 adds a pool of spare cells for
+metal-only changes, with its table in the hand-off (Spare cells), and limits
+every data net to 150 ps of transition and 48 loads in both mode SDCs (Port
+budgets). The layout is new from global placement on, so every view but the
+abstract is rebuilt; the interface, the pins, the outline and the power grid
+are those of release 1.4. Figures of the design are from run ``signoff_11``
+of that commit unless a row names another source, with the read-back, the
+routing trial and the Liberty comparison. The abstract and the Liberty views
+are also committed under ``views/``, and signoff checks that ``make signoff``
+rebuilds them.
 
 Views
 -----
@@ -59,6 +59,9 @@ Views
      - func, shift
      - Block constraints of each mode, written from the mode's own SDC on the
        final database and needing no other file
+   * - ``megrim_tag_spares.tsv``
+     -
+     - Spare cell table for metal-only changes
 
 The views serve two kinds of timing. In chip-level STA the Liberty views stand
 in for the block, one view per mode and corner. The netlist with a SPEF and a mode's SDC times the block on
@@ -174,27 +177,27 @@ drops add:
    :header-rows: 1
 
    * - Rail
-     - Block drop (``signoff_10``)
+     - Block drop (``signoff_11``)
      - Block share
      - Chip share
      - Current per copy
    * - ``VDD``
-     - 0.59% (4.16 mV)
+     - 0.56% (3.93 mV)
      - 1.2% (8.4 mV)
      - 0.8% (5.6 mV)
-     - 97.3 mA
+     - 97.4 mA
    * - ``VSS``
-     - 0.61% (4.25 mV)
+     - 0.57% (3.98 mV)
      - 1.2% (8.4 mV)
      - 0.8% (5.6 mV)
-     - 97.3 mA
+     - 97.4 mA
 
-The workload draws 50.10 mW, 71.6 mA at 0.7 V. The grid analysis adds the
+The workload draws 50.16 mW, 71.7 mA at 0.7 V. The grid analysis adds the
 specification's 2 mW to each SRAM, 18 mW over the nine, which gives the
-97.3 mA per copy above. With all 24 copies drawing at once, the chip must
+97.4 mA per copy above. With all 24 copies drawing at once, the chip must
 bring 2.34 A per rail to the straps and hold every strap within 5.6 mV of its
 supply. The block's drop lies mostly in the M1 and M2 rails between via
-stacks (3.1 mV of the 4.2 mV on ``VDD``) and in the SRAMs' own straps. The weight RAM in the
+stacks (3.1 mV of the 3.9 mV on ``VDD``) and in the SRAMs' own straps. The weight RAM in the
 north-west corner draws the most, so the straps at x below 20 um carry more
 than the average. Release 1.2 dropped 1.82% on ``VDD`` and 1.67% on ``VSS`` in
 the block, which left the chip 1.3 mV.
@@ -208,9 +211,8 @@ shift SDC times them as one clock, ``shift_clk``, so the chip's test clocking
 must keep their rising edges together at the pins. Each is buffered inside
 from its pin, and the block was closed with 27 ps setup and 8 ps hold
 uncertainty and 5% OCV derating (10% on the SRAMs). Hold repair worked to
-10 ps over the 8 ps (15 ps in release 1.3), and the block closes with
-+7.6 ps of hold at FF in the shift mode and +10.2 ps in the functional
-mode.
+10 ps over the 8 ps, and the block closes with +6.7 ps of hold at FF in
+both modes.
 
 .. list-table:: Clock insertion delay, ps
    :header-rows: 1
@@ -223,35 +225,36 @@ mode.
      - Liberty ``min_clock_tree_path``, rise / fall (func)
    * - ``core_clk``
      - SS
-     - 270.8 / 295.4 / 316.8
-     - 230.4 / 254.1 / 271.8
-     - 297.2 / 323.1
-     - 197.1 / 213.0
+     - 272.1 / 311.7 / 349.3
+     - 234.1 / 268.3 / 304.3
+     - 328.1 / 362.5
+     - 193.1 / 214.5
    * - ``core_clk``
      - FF
-     - 163.3 / 177.5 / 193.8
-     - 140.3 / 154.1 / 167.3
-     - 182.3 / 188.7
-     - 120.7 / 123.7
+     - 162.5 / 186.1 / 210.3
+     - 141.2 / 161.7 / 184.4
+     - 197.9 / 205.5
+     - 114.6 / 117.3
    * - ``cfg_clk``
      - SS
-     - 160.2 / 166.5 / 172.8
-     - 137.1 / 143.8 / 150.8
-     - 159.6 / 182.7
-     - 141.0 / 152.6
+     - 161.3 / 167.6 / 173.5
+     - 137.7 / 144.8 / 151.4
+     - 160.3 / 183.3
+     - 141.7 / 152.7
    * - ``cfg_clk``
      - FF
-     - 92.0 / 97.8 / 103.2
-     - 79.9 / 85.4 / 90.7
-     - 95.7 / 99.0
-     - 82.2 / 83.8
+     - 92.2 / 98.2 / 103.7
+     - 79.8 / 85.7 / 91.1
+     - 96.3 / 99.6
+     - 82.1 / 83.5
 
 The flop figures come from ``clock_skew_ss.txt`` and ``clock_skew_ff.txt`` of
-``signoff_10``, one corner per session, with the SDC's port driver and 5%
-derating. The ``core_clk`` flops spread over 46.0 ps late at SS (36.7 ps in
-release 1.3), since the input port registers now lie about 20 ps ahead of the
-rest. The 16 SRAM clock pins of ``core_clk`` are earlier, 220.3 to 239.9 ps
-late at SS, and each has a ``BUFx16f`` of its own beside it.
+``signoff_11``, one corner per session, with the SDC's port driver and 5%
+derating. The ``core_clk`` flops spread over 77.2 ps late at SS (46.0 ps in
+release 1.4): the flops on the ungated register tree come latest (up to
+349 ps) and a gated accumulator branch earliest (272 ps). The SRAM clock
+pins of ``core_clk`` are earlier, 214.9 to 276.4 ps late at SS, and each has
+a ``BUFx16f`` of its own beside it.
 
 The input port registers are clocked ahead of the mean. The clock gates of
 the candidate input (``u_packer/u_in_gate``) and of the register port's held
@@ -259,14 +262,14 @@ address and data (``u_cdc_handshake/u_hold_gate``), which clock nothing but
 input port registers, take their clock from a tree net about 20 ps before the
 mean at SS. The input budgets count from a register near the mean, and an
 input's hold gets no credit for the clock path that it shares with that
-register, so an earlier port register asks less hold of the chip. The ``clocks`` check reads the ``core_clk`` port registers within 24.1 ps of
-the mean at SS (44.6 ps allowed), against 13.7 ps in release 1.3.
+register, so an earlier port register asks less hold of the chip. The ``clocks`` check reads the ``core_clk`` port registers within 36.6 ps of
+the mean at SS (44.6 ps allowed), against 24.1 ps in release 1.4.
 
 Every pin of both trees, the port buffers, the buffers and clock gates, and
 the flop and SRAM clock pins, has a transition of at most 60 ps at SS, TT and
 FF in both modes, as both SDCs state with ``set_max_transition 60
--clock_path``. The worst pin reads 52.7 ps at SS, 45.4 ps at TT and 42.7 ps at
-FF, the input of a leaf buffer (``make clock-slew``, ``signoff_10``). The limit bounds the
+-clock_path``. The worst pin reads 49.1 ps at SS, 39.5 ps at TT and 38.2 ps at
+FF, the input of a tree buffer (``make clock-slew``, ``signoff_11``). The limit bounds the
 block's own trees, from the buffer beside each clock pin. The transition at
 the clock pins themselves is the chip's, and the views were written at the
 transition that a ``BUFx2_ASAP7_75t_R`` gives there.
@@ -280,9 +283,8 @@ give 239.6 / 257.7 ps (SS) and 146.0 / 151.3 ps (FF) there. The flop columns
 lie higher because they include the port driver's own delay and the derating.
 The setup, hold and clock-to-output arcs already contain each register's own
 clock latency, so a chip timer needs the tree arcs only for reports and to
-balance its clock tree. Release 1.4 moved the latest ``core_clk`` arc by
--0.6 / -1.7 ps at SS against release 1.3, and the earliest ``cfg_clk`` arc by
--11.2 / -23.1 ps, since the register port's held data is now clocked early.
+balance its clock tree. Release 1.5 moved the latest ``core_clk`` arc by
++30.9 / +39.4 ps at SS against release 1.4, with the spread above.
 
 Port budgets
 ------------
@@ -345,6 +347,14 @@ The scan ports have no functional budget in the specification. The SDC times
 them at half a period so that no path is left unconstrained. Every input was
 driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 10 fF, in both
 modes.
+
+Both mode SDCs also limit every data net to a transition of 150 ps and a
+fanout of 48 (``set_max_transition 150 [current_design]``,
+``set_max_fanout 48 [current_design]``), beside the 60 ps of the clock
+paths, and the hand-off SDCs carry them. Capacitance stays with the Liberty
+limits. The block meets these limits on its own nets with its extracted
+parasitics; a chip flow that reads the hand-off SDC gets the same limits on
+the block's ports.
 
 Liberty views
 -------------
@@ -451,7 +461,8 @@ synchronizer.
 Scan
 ----
 
-The block has full scan in 8 chains (``signoff_10``). In the shift mode
+The block has full scan in 8 chains (``signoff_11``), the 26 spare flops
+included. In the shift mode
 ``test_mode`` is 1 and both clocks run at 100 MHz and in phase from their own
 ports (the interface note, Modes). ``scan_en`` is 1 while the chains shift and
 is timed as a port of that mode, so the tester may change it between shift and
@@ -465,22 +476,22 @@ clocks of all nine memories are held off, so a shift never writes a memory.
      - Clock
      - Flops
      - Ports
-   * - 0
+   * - 0 to 2, 4, 5
      - ``core_clk``
-     - 869
-     - ``scan_in[0]``, ``scan_out[0]``
-   * - 1 to 6
+     - 872 each
+     - ``scan_in[0..2,4,5]``, ``scan_out[0..2,4,5]``
+   * - 3, 6
      - ``core_clk``
-     - 868 each
-     - ``scan_in[1..6]``, ``scan_out[1..6]``
+     - 871 each
+     - ``scan_in[3]``, ``scan_in[6]``, ``scan_out[3]``, ``scan_out[6]``
    * - 7
      - ``cfg_clk``
-     - 90
+     - 91
      - ``scan_in[7]``, ``scan_out[7]``
 
-A full load takes 869 shift cycles, 8.69 us at 100 MHz. The flops are scan
+A full load takes 872 shift cycles, 8.72 us at 100 MHz. The flops are scan
 flops with only an inverting output, so the chains invert. The scan paths
-hold 132 buffers and no inverter (2,026 in release 1.3).
+hold 203 buffers and no inverter (132 in release 1.4).
 
 The chains are stitched at the clock tree stage, from the built trees, and
 their order follows these rules:
@@ -498,12 +509,13 @@ their order follows these rules:
 - The first stage of a synchronizer is followed by its own second stage, so
   no chain ends on a first stage and a first stage's output reaches nothing
   but that flop.
+- No spare flop ends a chain.
 
-In ``signoff_10`` 5,611 of the 6,159 hops join flops of one leaf and 548
-move between leaves, 293 of them to a clock later at FF by at most 10.7 ps
-(tree-stage estimate). The scan wire, summed from pin to pin, is 18.4 mm
-against 15.8 mm in the placement order. The shift paths hold 101 hold
-buffers, against 2,007 in release 1.3.
+In ``signoff_11`` 5,639 of the 6,185 hops join flops of one leaf and 546
+move between leaves, 285 of them to a clock later at FF by at most 12.9 ps
+(tree-stage estimate). The scan wire, summed from pin to pin, is 20.3 mm
+against 16.0 mm in the placement order. The shift paths hold 112 hold
+buffers, against 101 in release 1.4.
 
 The chain order is handed off in two files, both made from the stitching
 record and the final database. ``megrim_tag_scan.def`` is a DEF 5.8 file with
@@ -539,6 +551,57 @@ without the Verilog escape, so ``u_regs/core_rdata[11]$_DFFE_PP_`` stands for
 the netlist's ``\u_regs/core_rdata[11]$_DFFE_PP_``, and the ``/`` is part of
 a flat name.
 
+Spare cells
+-----------
+
+The base layers hold a pool of spare cells, so that a later logic change can
+be made in the metal and via layers alone. ``megrim_tag_spares.tsv`` lists
+every spare, one tab-separated row each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``instance``, ``master``, ``vt``
+     - Instance name as in the netlist and DEF, its master and Vt
+   * - ``kind``
+     - ``inverter``, ``buffer``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``,
+       ``aoi22``, ``xor2``, ``xnor2``, ``flop`` or ``tie``
+   * - ``domain``, ``cluster``
+     - ``core`` (``core_clk``) or ``cfg`` (``cfg_clk``, inside the register port
+       region), and the cluster number within the domain
+   * - ``x_um``, ``y_um``, ``orient``
+     - Lower-left corner and orientation, fixed in the DEF
+   * - ``tie_nets``
+     - The pins held by a tie net, as ``PIN=net``
+   * - ``clock_leaf``, ``chain``, ``position``
+     - For a flop, its clock leaf net with the buffer that drives it, and its
+       scan chain and position; ``-`` for the others
+
+A metal-only change keeps the base layers: every cell, fill and taps
+included, with its master, place and orientation, and so every layer that the
+cell layouts draw. It may change the signal routing on M1 to M7 and the vias
+between them. M8 and M9 hold only the power grid and stay as they are.
+signoff's ``frozen`` check with ``base_layers`` kept, against this release's
+database, judges such a change.
+
+- To use a spare gate, disconnect the pins it needs from its tie net and
+  connect them to the new nets. Its output is open until then. The tie cell
+  stays and keeps holding the pins left unused.
+- To use a spare flop, disconnect D from its tie net and connect it to the
+  new logic. The flop stays on its clock leaf and in its chain (SI, SE and
+  QN keep their nets), so the chains keep their length and order and the
+  chain files stay valid. A flop that must be reset needs its D gated by the
+  reset in the new logic, since the scan flops have no reset pin.
+- A change must be timed again with its extracted parasitics in both modes.
+  The spares are RVT and keep that Vt, since a Vt change needs the base
+  layers.
+
+The table comes from the final database and is checked against it by
+``make spare-check`` and read back against the hand-off netlist and DEF.
+
 Power
 -----
 
@@ -549,21 +612,21 @@ Power
      - Value
      - Source
    * - Power on the workload
-     - 50.10 mW
-     - ``signoff_10``
+     - 50.16 mW
+     - ``signoff_11``
    * - of which in the clock trees
-     - 7.33 mW
-     - ``signoff_10``
+     - 7.32 mW
+     - ``signoff_11``
    * - of which in the SRAMs
      - 24.3 mW
-     - ``signoff_10``
+     - ``signoff_11``
    * - TT leakage after Vt recovery
-     - 1.2305 mW on the workload's activity, 1.2257 mW with none, of which
-       1.1601 mW in the SRAMs
-     - ``make vt-report``, ``signoff_10``
+     - 1.2059 mW on the workload's activity, 1.2031 mW with none, of which
+       1.1601 mW in the SRAMs and 0.0001 mW in the spares
+     - ``make vt-report``, ``signoff_11``
    * - 24 copies on the workload
      - 1.20 W, about 1.72 A at 0.7 V (2.34 A with 2 mW per SRAM)
-     - derived from ``signoff_10``
+     - derived from ``signoff_11``
 
 Estimates from typical SRAM views
 ---------------------------------
@@ -573,7 +636,7 @@ following therefore rest on estimates:
 
 - every timing arc of the Liberty views through an SRAM, and the setup and hold
   figures of paths through the SRAMs, which carry 10% derating either way,
-- the 24.3 mW of SRAM power and its share of the 50.10 mW,
+- the 24.3 mW of SRAM power and its share of the 50.16 mW,
 - the IR drop, which took 2 mW per SRAM,
 - the SRAM layout, which is empty in the GDS and given only by the kit's LEF.
 

@@ -417,6 +417,139 @@ track length on M2 to M7, against 7.75% in release 1.2. The routed block
 drops 0.59% on ``VDD`` and 0.58% on ``VSS`` (run ``signoff_9``), three
 quarters of it in the M1 and M2 rails between via stacks.
 
+Data limits
+-----------
+
+Both mode SDCs limit every data net to a transition of 150 ps and a fanout
+of 48, beside the 60 ps of the clock paths. signoff's ``electrical`` check
+judges both on every net at SS, TT and FF.
+
+- 150 ps is a sixth of the core period. The cell tables are characterized up
+  to 320 ps of input transition and the SRAM views up to 227 ps, so every
+  lookup stays inside them with the derates on top.
+- Before repair the widest data fanouts after the clocks and the scan enable
+  (in the broadcast, packer, dense head and pool units) reach 60 to 99 loads.
+  The limit of 48 splits each of them in two or three. A repair buffer that
+  drove 93 loads once reached 354 ps at FF after routing.
+- The repairs take both limits from the SDC that they read. The flow's SDC
+  leaves ``scan_en`` and ``test_mode`` free, so the nets that switch only in
+  shift mode (the scan enable tree, the scan hops) are repaired with the
+  rest.
+- The repair at global route works to 20% under the limit. On release 1.4,
+  for the 4,003 data nets over 90 ps at global route, the extracted transition
+  of the routed database was at most 1.15 times the estimate for 99% of them
+  and 1.30 times for 99.9% (the worst 1.37).
+- On the routed database, a net still over the limit gets its driver swapped
+  to the SLVT master of the same size, with extracted parasitics at SS and FF.
+  Vt recovery then takes back any step that breaks a limit.
+
+Spare cells
+-----------
+
+A logic change found after the base layers are made (a wrong sense, a missing
+mask, a state bit) is wired in the metal and via layers alone, from a pool of
+spare cells that lie among the function cells. The pool is laid out in
+clusters of two rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Per cluster
+     - Typical use
+   * - inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - a wrong sense, a select's complement
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - a repeater, or delay on a new short path
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1`` (RVT)
+     - 2 each
+     - a missing mask or qualifier
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1`` (RVT)
+     - 1 each
+     - an and-or term, a set or clear of a held bit
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - a two-way select, with an inverter
+   * - XOR2, XNOR2
+     - ``XOR2x2``, ``XNOR2x2`` (RVT)
+     - 1 each
+     - a parity or compare bit, a conditional inversion
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1 in some clusters
+     - a state bit
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1 a row, 1 a flop
+     - holds the spare inputs low
+
+- The x2 XOR and XNOR are smaller than the x1 cells of this library. The
+  other gates are x1, since a spare drives the few loads of a change within
+  20 um. The inverters and the buffer are x2 to serve as repeaters.
+- Every spare is RVT. A spare has no timed path until it is used, and a Vt
+  change needs the base layers, so a faster spare would only add leakage.
+- Every kind keeps its output constant with its inputs low. The outputs are
+  left open.
+- Every ``core_clk`` function cell has a spare gate of each kind within
+  20 um (Manhattan) and a ``core_clk`` spare flop within 40 um. The
+  ``cfg_clk`` clusters lie inside the register port region, as members of its
+  group, and are measured over that region's cells.
+- The pool must stay within 2% of the function cells' area.
+
+The spares stage places the clusters after global placement, where the
+logic lies. Each function cell goes to the nearest point of a diamond lattice
+of 15 um reach, and a point with 8 or more cells gets a cluster at the median
+of its cells. The cluster takes the cheapest free two-row spot within 6 um,
+counting its distance and 4 um for each tenth of cell density above 0.5 in
+its 5 um bin, and keeps out of the macro halos, the tap cells, the four
+lowest rows where the port buffers stand, and (for ``core_clk``) the register
+port region. Any cell still beyond 15 um gets a cluster of its own. Flops go
+to the clusters that a greedy cover picks, so that every cell has one within
+30 um. The margins under 20 and 40 um cover the spread of a cluster and the
+legalization of the cells around it.
+
+The spare flops are clocked from the root of their domain's tree, ungated,
+with D and the scan input on a tie cell of their own and the scan enable
+from its tree. An ECO that needs a state bit then has one within 40 um that
+runs in every cycle, where a flop behind a clock gate would tie the change to
+that gate's enable. The cost is their clock pins, which the power table
+gives. Scan stitching puts them in the chains like any flop, so the chains
+keep their full length after a change, and a new state bit is scanned.
+
+The pool serves a later change of the function, so it stands beside the
+requirement that every cell serves the function. The spares are held apart
+in every count of cells, area, Vt mix, leakage and power, and the hand-off
+names them in a table of their own.
+
+The spares stage writes the spare table, and every later stage reads it,
+never a name pattern.
+
+- The gates, their tie cells and the tie nets are don't-touch and fixed, so
+  no repair, legalization or hold buffer reaches them.
+- The flops are fixed but not don't-touch, since the tree builder refuses
+  such a sink and scan stitching and the chain order at the tree stage
+  connect them, and repair_design stops (RSZ-3006) on a net whose load is a
+  don't-touch flop. Once the scan input has left the flop's tie net, that net
+  is don't-touch as well.
+- No spare flop ends a chain, since the last hop runs to the scan output's
+  buffer and can be long. A repair that sizes a spare flop up all the same
+  is undone at once: the flop takes back its master and a ``BUFx2`` beside
+  it drives the hop, and the design is repaired again.
+- The slew ECO and Vt recovery skip every cell of the table, and the swap
+  step refuses a listed cell.
+- Fill only takes the sites around them.
+- Every stage from the spares stage on checks its saved database against the
+  table (master, place, orientation, fixed, tie pins) and stops on a
+  difference.
+
 Clock trees
 -----------
 

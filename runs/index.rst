@@ -348,3 +348,54 @@ signoff run, written by ``signoff run --record``.
      - 0
      - 7,708.9
      - ``release_5.rst``
+   * - spares_1
+     - 916e0e2
+     - the spare pool on the final database, ``make spare-check`` passes
+     - +6.4
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 8,052.1 (7,930.0 function, 122.1 spares)
+     - ``spares_1.rst``
+   * - data_1
+     - 916e0e2
+     - data transition and fanout by stage and class, release 1.4 against 1.5
+     - +6.4
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 8,052.1
+     - ``data_1.rst``
+   * - signoff_11
+     - 7d01110
+     - one make signoff beside the locked limits, SIGNOFF PASS with
+       ``rebuilt``, the 1.2% drop goal and the data limits; 1,228 spares
+     - +6.4
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 8,052.1
+     - ``signoff_11.rst``
+   * - repeat_5
+     - 916e0e2
+     - a second build of the same flow, equal DEF checksums at every stage
+     - +6.4
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 8,052.1
+     - ``repeat_5.rst``
+   * - release_6
+     - 7d01110
+     - ``signoff run --release`` on the ``signoff_11`` database
+     - +6.4
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 8,052.1
+     - ``release_6.rst``
