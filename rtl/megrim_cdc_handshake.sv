@@ -74,7 +74,11 @@ module megrim_cdc_handshake (
   // HANDSHAKE
   // A request launched before a core reset is seen is acknowledged at once
   // with zero data and its request withdrawn, because the core drops its
-  // half of the handshake in reset.
+  // half of the handshake in reset. An acknowledged request is withdrawn too,
+  // even while reg_req stays high, since the core clears its acknowledge in
+  // reset and would take a level still high afterwards as a new request. The
+  // level falls at most 3 cfg_clk cycles after core_rst_n falls, and the core
+  // leaves reset no sooner than 4 cfg_clk cycles after it falls.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       state_q     <= IDLE;
@@ -102,9 +106,11 @@ module megrim_cdc_handshake (
           end
         end
         ACKED: begin
-          if (!req_in_q) begin
-            state_q     <= DROP;
+          if (!req_in_q || core_rst_seen) begin
             req_level_q <= 1'b0;
+          end
+          if (!req_in_q) begin
+            state_q <= DROP;
           end
         end
         DROP: begin

@@ -1139,6 +1139,25 @@ module megrim_tag_tb;
     join
   endtask
 
+  // A write acknowledged before a core reset, with reg_req still held
+  task automatic held_reset_access(logic [11:0] addr, logic [31:0] data, int held, int delay);
+    logic [31:0] rdata;
+    bit          dropped;
+    if (addr == CTRL) run_state = 2;
+    model_write(addr, data);
+    host_hold = held;
+    fork
+      reg_access(1'b1, addr, data, rdata, dropped);
+      begin
+        while (reg_ack !== 1'b1) @(negedge cfg_clk);
+        repeat (delay) @(negedge cfg_clk);
+        core_reset_pulse();
+      end
+    join
+    host_hold = 0;
+    if (rdata !== '0) fail($sformatf("write of %h held over a core reset: reg_rdata %h", addr, rdata));
+  endtask
+
   task automatic both_reset_pulse();
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1290,6 +1309,21 @@ module megrim_tag_tb;
       check_word(1'b1, 200);
     end
     host_hold = 0;
+
+    // Writes acknowledged before the reset, with reg_req still high, are not
+    // carried out again when the core leaves reset
+    for (int delay = 0; delay <= 8; delay++) begin
+      held_reset_access(CTRL, 32'h1, 6, delay);
+      check_reg(CTRL);
+      check_status();
+      value = random_next();
+      held_reset_access(mem_addr(1'b0, 60, 1'b0), value, 6, delay);
+      check_status();
+      cfg_write(mem_addr(1'b0, 60, 1'b0), value);
+      held_reset_access(mem_addr(1'b0, 60, 1'b1), ~value, 6, delay);
+      check_status();
+      check_word(1'b0, 60);
+    end
 
     // Fresh candidates with the kept configuration
     cfg_write(THRESHOLD, threshold);
