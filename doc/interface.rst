@@ -9,8 +9,13 @@ numbers are ``core_clk`` cycles unless a ``cfg_clk`` cycle is named.
 Ports
 -----
 
-Every signal pin is on the south edge. Every input is captured in a flip-flop
-next to its pin, and every output is driven by one.
+Every signal pin is on the south edge. ``cand_data``, ``cand_tag``,
+``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are captured in
+flip-flops next to their pins, and both resets enter their synchronizers.
+``cand_valid`` passes an AND gate with the ``cand_ready`` register and a
+multiplexer before the beat count, slot pointer, ``cand_ready`` and take
+registers. ``scan_en`` and ``test_mode`` drive the clock gates' test enables
+and the memory enables directly. Every output is driven by a flip-flop.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +171,10 @@ start or end marker, so the block counts beats from its last reset.
 held low at a candidate boundary (before beat 0) when ``CTRL.run`` is 0 or when
 all eight candidate slots are taken. Once beat 0 of a candidate has been taken,
 ``cand_ready`` stays high until beat 47 has been taken, whatever ``CTRL.run``
-does. The sender may hold ``cand_valid`` low at any beat.
+does. With ``CTRL.run`` set, ``cand_ready`` is high at a boundary within 2
+cycles once a slot is free, and a slot is freed by the end of its candidate's
+run. The sender may hold ``cand_valid`` low at any beat. Until a beat is taken
+the sender may lower ``cand_valid`` and change ``cand_data`` and ``cand_tag``.
 
 Score output
 ------------
@@ -201,7 +209,8 @@ Throughput and latency
 At ``LANES = 6`` the array takes 648 cycles per candidate and starts the next
 candidate at once, so back-to-back candidates leave one score every 648 cycles
 (the bound is 672). A candidate that finds the array idle gets its score at most
-840 cycles after its last beat was taken. At ``LANES = 3`` the figures are 1,296
+840 cycles after its last beat was taken. Each score leaves 709 cycles (1,357
+at three lanes) after its candidate's run starts (Memory accesses). At ``LANES = 3`` the figures are 1,296
 and 1,320 cycles per candidate, and the latency bound is 1,488 cycles. The
 register ``INFO`` gives ``LANES``.
 
@@ -297,9 +306,9 @@ raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and
 must hold all four until it sees ``reg_ack`` high. The block then raises
 ``reg_ack`` with ``reg_rdata`` valid. The host lowers ``reg_req``, the block
 lowers ``reg_ack``, and the host may raise the next request once ``reg_ack`` is
-low. An access takes about ten ``cfg_clk`` cycles from request to the fall of
-``reg_ack``, because the request is carried out in the core domain through
-two-flop synchronizers in both directions.
+low. ``reg_ack`` rises at most 7 ``cfg_clk`` cycles after ``reg_req`` rises,
+or after ``core_rst_n`` rises for a request that waited for a core reset, and
+falls at most 7 cycles after ``reg_req`` falls.
 
 ``reg_rdata`` is loaded at every acknowledge and holds its value until the next
 one. It carries the read data of a performed read, and zero for a write, a
@@ -366,6 +375,8 @@ address not listed reads as 0 and ignores writes, without an error.
      - ``DENSE_RAM``
      - RW
      - word ``(addr - 0x400) >> 1`` of the dense weights, halves as above
+
+Writes to ``INFO`` are ignored, without an error.
 
 Configuration registers (``THRESHOLD`` to ``OUT_BIAS``) have no reset value and
 keep their contents through either reset, as do both memories. The host loads
@@ -458,9 +469,14 @@ are kept.
   ``cfg_clk`` domain is acknowledged once as aborted, with zero data. The access
   may or may not have been performed. ``reg_ack`` is then held high until
   ``reg_req`` falls, and the host repeats the whole access (both halves of a
-  memory word).
+  memory word). The host must be told of every core reset, since an aborted
+  write is acknowledged like a performed one.
+- A request that was acknowledged before the core reset is seen is not carried
+  out again, though ``reg_req`` may still be high.
 - A request raised while the core is in reset waits. It is carried out after
-  the core has left reset, as seen in the ``cfg_clk`` domain.
+  the core has left reset, as seen in the ``cfg_clk`` domain. A request raised
+  within one ``cfg_clk`` cycle after ``core_rst_n`` falls may be either aborted
+  or made to wait.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
