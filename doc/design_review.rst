@@ -127,8 +127,13 @@ Second review
      - medium
      - The outstanding request is acknowledged once as aborted with zero data,
        and ``reg_ack`` is held until ``reg_req`` falls. The host repeats the
-       whole access.
-     - ``test=reset_core_xfer``
+       whole access. An acknowledged request is withdrawn from the core when
+       the core reset is seen, though ``reg_req`` may still be high, so the
+       core does not carry it out again after its reset.
+     - ``test=reset_core_xfer``: aborted reads and writes, and writes of
+       ``CTRL``, a low half and a committing high half with ``reg_req`` held
+       6 cycles after ``reg_ack`` and a minimum core reset 0 to 8 cycles
+       after the acknowledge
 
 Review of the signed-off design
 -------------------------------
