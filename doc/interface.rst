@@ -210,9 +210,9 @@ At ``LANES = 6`` the array takes 648 cycles per candidate and starts the next
 candidate at once, so back-to-back candidates leave one score every 648 cycles
 (the bound is 672). A candidate that finds the array idle gets its score at most
 840 cycles after its last beat was taken. Each score leaves 709 cycles (1,357
-at three lanes) after its candidate's run starts (Memory accesses). At ``LANES = 3`` the figures are 1,296
-and 1,320 cycles per candidate, and the latency bound is 1,488 cycles. The
-register ``INFO`` gives ``LANES``.
+at three lanes) after its candidate's run starts. At ``LANES = 3`` the figures
+are 1,296 and 1,320 cycles per candidate, and the latency bound is 1,488
+cycles. The register ``INFO`` gives ``LANES``.
 
 Memory accesses
 ~~~~~~~~~~~~~~~
