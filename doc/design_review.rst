@@ -562,8 +562,9 @@ stage on, after global placement.
        fills the ``core_clk`` paths down to that floor, where the worst of
        them had +27.1 ps before recovery (+16.2 ps in release 1.4).
      - low
-     - None in this release. Recovery keeps its rule of not lowering the
-       worst slack, and no cell is kept fast to buy setup.
+     - None in release 1.5. Recovery keeps its rule of not lowering the
+       worst slack, and no cell is kept fast to buy setup. In the layout of
+       release 1.6 the crossing has +59.8 ps and sets no floor (finding 58).
      - ``signoff_11`` (slack), the path reports of ``make paths``
    * - 56
      - The data limits cost area: the placer's timing-driven repair kept
@@ -574,3 +575,43 @@ stage on, after global placement.
        buffering gave more area (7,847 against 7,660 um2 after the placement
        repair), so the placer's buffering stays. The goal stays missed.
      - ``data_1``, ``signoff_11``
+
+Review of release 1.6
+---------------------
+
+These findings came from reading the records of ``signoff_12``, the first
+layout of the mended register port, with no flow run for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 57
+     - The shift mode's output hold at FF of the register port's read data
+       is +1.1 ps at ``reg_rdata[4]`` (at least +6.7 ps in release 1.5). The
+       shift SDC times the ``cfg_clk`` outputs against the shift clock at
+       the ``core_clk`` tree's mean arrival, about 75 ps later at FF than
+       the ``cfg_clk`` registers' clock, while the flow SDC, which hold
+       repair reads, times them against ``cfg_clk``. No repair sees the
+       check, so its margin follows from placement and routing alone.
+     - low
+     - None in this release; the check passes at sign-off. A flow SDC that
+       also carries the shift mode's output reference would let hold repair
+       see it.
+     - ``signoff_12`` (slack, ``output_hold/shift/FF``), ``make paths``
+   * - 58
+     - Better setup raised power. Vt recovery keeps the worst slack before
+       it as its floor. The register port crossing set that floor at +6.4 ps
+       in release 1.5; in release 1.6 the worst ``core_clk`` path sets it at
+       +54.2 ps, so recovery leaves 7.9% of the cells in SLVT against 4.6%,
+       and the workload power is 50.46 mW against release 1.5's goal of
+       50.40 mW.
+     - low
+     - None in this release. Recovery to a floor below the worst slack
+       before it would trade setup margin for power; it was not tried.
+     - ``signoff_12`` (power), ``make vt-report``

@@ -8,13 +8,12 @@ views in ``build/handoff/``, lists each with its size, sha256 and the commit
 that built it in ``MANIFEST.txt``, and reads every view back with the tool that
 consumes it (``readback.txt``). ``make signoff`` builds the folder as well.
 
-These notes go with release 1.5, commit 7d01110, which is the flow of
-916e0e2 with its rebuilt views. Release 1.5 adds a pool of spare cells for
-metal-only changes, with its table in the hand-off (Spare cells), and limits
-every data net to 150 ps of transition and 48 loads in both mode SDCs (Port
-budgets). The layout is new from global placement on, so every view but the
-abstract is rebuilt; the interface, the pins, the outline and the power grid
-are those of release 1.4. Figures of the design are from run ``signoff_11``
+These notes go with release 1.6, commit 11b0004, which is the flow of
+c878f29 with its rebuilt views. Release 1.6 mends the register port's
+handshake over a core reset (the interface note, Core reset), so the layout
+is rebuilt from synthesis and every view but the abstract is new; the
+interface, the pins, the outline, the power grid and the spare cell rules
+are those of release 1.5. Figures of the design are from run ``signoff_12``
 of that commit unless a row names another source, with the read-back, the
 routing trial and the Liberty comparison. The abstract and the Liberty views
 are also committed under ``views/``, and signoff checks that ``make signoff``
@@ -177,29 +176,29 @@ drops add:
    :header-rows: 1
 
    * - Rail
-     - Block drop (``signoff_11``)
+     - Block drop (``signoff_12``)
      - Block share
      - Chip share
      - Current per copy
    * - ``VDD``
-     - 0.56% (3.93 mV)
+     - 0.78% (5.47 mV)
      - 1.2% (8.4 mV)
      - 0.8% (5.6 mV)
-     - 97.4 mA
+     - 97.8 mA
    * - ``VSS``
-     - 0.57% (3.98 mV)
+     - 0.76% (5.30 mV)
      - 1.2% (8.4 mV)
      - 0.8% (5.6 mV)
-     - 97.4 mA
+     - 97.8 mA
 
-The workload draws 50.16 mW, 71.7 mA at 0.7 V. The grid analysis adds the
+The workload draws 50.46 mW, 72.1 mA at 0.7 V. The grid analysis adds the
 specification's 2 mW to each SRAM, 18 mW over the nine, which gives the
-97.4 mA per copy above. With all 24 copies drawing at once, the chip must
-bring 2.34 A per rail to the straps and hold every strap within 5.6 mV of its
+97.8 mA per copy above. With all 24 copies drawing at once, the chip must
+bring 2.35 A per rail to the straps and hold every strap within 5.6 mV of its
 supply. The block's drop lies mostly in the M1 and M2 rails between via
-stacks (3.1 mV of the 3.9 mV on ``VDD``) and in the SRAMs' own straps. The weight RAM in the
-north-west corner draws the most, so the straps at x below 20 um carry more
-than the average. Release 1.2 dropped 1.82% on ``VDD`` and 1.67% on ``VSS`` in
+stacks (3.5 mV of the 5.5 mV on ``VDD``) and in the SRAMs' own straps. The
+worst cell pin is a clock buffer at x = 129.9 um, y = 85.6 um, and the worst
+SRAM pin is on layer bank 2 (3.5 mV on ``VDD``, ``make ir-levels``). Release 1.2 dropped 1.82% on ``VDD`` and 1.67% on ``VSS`` in
 the block, which left the chip 1.3 mV.
 
 Clocks
@@ -211,8 +210,10 @@ shift SDC times them as one clock, ``shift_clk``, so the chip's test clocking
 must keep their rising edges together at the pins. Each is buffered inside
 from its pin, and the block was closed with 27 ps setup and 8 ps hold
 uncertainty and 5% OCV derating (10% on the SRAMs). Hold repair worked to
-10 ps over the 8 ps, and the block closes with +6.7 ps of hold at FF in
-both modes.
+10 ps over the 8 ps, and the block closes with +8.0 ps of hold at FF on
+its register paths in both modes. The shift mode's output hold at FF is
++1.1 ps at ``reg_rdata[4]``, with ``scan_out`` and the other outputs timed
+against the shift clock at the ``core_clk`` tree's mean arrival.
 
 .. list-table:: Clock insertion delay, ps
    :header-rows: 1
@@ -225,36 +226,34 @@ both modes.
      - Liberty ``min_clock_tree_path``, rise / fall (func)
    * - ``core_clk``
      - SS
-     - 272.1 / 311.7 / 349.3
-     - 234.1 / 268.3 / 304.3
-     - 328.1 / 362.5
-     - 193.1 / 214.5
+     - 269.6 / 296.8 / 329.4
+     - 229.8 / 255.1 / 281.9
+     - 309.2 / 334.6
+     - 198.0 / 214.7
    * - ``core_clk``
      - FF
-     - 162.5 / 186.1 / 210.3
-     - 141.2 / 161.7 / 184.4
-     - 197.9 / 205.5
-     - 114.6 / 117.3
+     - 162.8 / 180.0 / 201.7
+     - 140.3 / 156.0 / 173.8
+     - 189.8 / 196.6
+     - 123.8 / 127.5
    * - ``cfg_clk``
      - SS
-     - 161.3 / 167.6 / 173.5
-     - 137.7 / 144.8 / 151.4
-     - 160.3 / 183.3
-     - 141.7 / 152.7
+     - 159.1 / 166.9 / 172.4
+     - 136.2 / 144.2 / 150.6
+     - 159.3 / 182.4
+     - 140.0 / 151.4
    * - ``cfg_clk``
      - FF
-     - 92.2 / 98.2 / 103.7
-     - 79.8 / 85.7 / 91.1
-     - 96.3 / 99.6
-     - 82.1 / 83.5
+     - 90.7 / 97.7 / 102.8
+     - 78.7 / 85.3 / 90.5
+     - 95.4 / 98.7
+     - 81.0 / 82.4
 
 The flop figures come from ``clock_skew_ss.txt`` and ``clock_skew_ff.txt`` of
-``signoff_11``, one corner per session, with the SDC's port driver and 5%
-derating. The ``core_clk`` flops spread over 77.2 ps late at SS (46.0 ps in
-release 1.4): the flops on the ungated register tree come latest (up to
-349 ps) and a gated accumulator branch earliest (272 ps). The SRAM clock
-pins of ``core_clk`` are earlier, 214.9 to 276.4 ps late at SS, and each has
-a ``BUFx16f`` of its own beside it.
+``signoff_12``, one corner per session, with the SDC's port driver and 5%
+derating. The ``core_clk`` flops spread over 59.8 ps late at SS (77.2 ps in
+release 1.5). The SRAM clock pins of ``core_clk`` are earlier, 221.5 to
+238.7 ps late at SS, and each has a ``BUFx16f`` of its own beside it.
 
 The input port registers are clocked ahead of the mean. The clock gates of
 the candidate input (``u_packer/u_in_gate``) and of the register port's held
@@ -262,14 +261,14 @@ address and data (``u_cdc_handshake/u_hold_gate``), which clock nothing but
 input port registers, take their clock from a tree net about 20 ps before the
 mean at SS. The input budgets count from a register near the mean, and an
 input's hold gets no credit for the clock path that it shares with that
-register, so an earlier port register asks less hold of the chip. The ``clocks`` check reads the ``core_clk`` port registers within 36.6 ps of
-the mean at SS (44.6 ps allowed), against 24.1 ps in release 1.4.
+register, so an earlier port register asks less hold of the chip. The ``clocks`` check reads the ``core_clk`` port registers within 26.2 ps of
+the mean at SS (44.6 ps allowed), against 36.6 ps in release 1.5.
 
 Every pin of both trees, the port buffers, the buffers and clock gates, and
 the flop and SRAM clock pins, has a transition of at most 60 ps at SS, TT and
 FF in both modes, as both SDCs state with ``set_max_transition 60
--clock_path``. The worst pin reads 49.1 ps at SS, 39.5 ps at TT and 38.2 ps at
-FF, the input of a tree buffer (``make clock-slew``, ``signoff_11``). The limit bounds the
+-clock_path``. The worst pin reads 43.3 ps at SS, 39.1 ps at TT and 38.8 ps at
+FF, the input of a tree buffer (``make clock-slew``, ``signoff_12``). The limit bounds the
 block's own trees, from the buffer beside each clock pin. The transition at
 the clock pins themselves is the chip's, and the views were written at the
 transition that a ``BUFx2_ASAP7_75t_R`` gives there.
@@ -279,12 +278,12 @@ and earliest clock arrival over all register and SRAM clock pins, from the
 pin, at the transition that a ``BUFx2_ASAP7_75t_R`` gives on the pin's load and
 without derating. The earliest pin of ``core_clk`` in the functional mode is
 an SRAM's. In the shift mode the SRAM clocks are stopped, so the shift views
-give 239.6 / 257.7 ps (SS) and 146.0 / 151.3 ps (FF) there. The flop columns
+give 239.1 / 257.0 ps (SS) and 146.0 / 151.0 ps (FF) there. The flop columns
 lie higher because they include the port driver's own delay and the derating.
 The setup, hold and clock-to-output arcs already contain each register's own
 clock latency, so a chip timer needs the tree arcs only for reports and to
-balance its clock tree. Release 1.5 moved the latest ``core_clk`` arc by
-+30.9 / +39.4 ps at SS against release 1.4, with the spread above.
+balance its clock tree. Release 1.6 moved the latest ``core_clk`` arc by
+-18.9 / -27.9 ps at SS against release 1.5, with the spread above.
 
 Port budgets
 ------------
@@ -402,13 +401,13 @@ worst differences, model minus netlist, in ps:
      - -1.7 / -0.7
      - -0.7 / -0.3
      - -0.5 / -0.6
-     - +1.7 / +0.5
+     - +1.6 / +0.4
    * - ``cand_*``
      - SS / FF
      - -1.7 / -0.7
-     - -0.8 / -0.3
+     - -0.7 / -0.3
      - -0.2 / -0.3
-     - +1.6 / +0.4
+     - +1.5 / +0.4
    * - ``core_rst_n`` (recovery)
      - SS / FF
      - -1.7 / -0.7
@@ -429,9 +428,10 @@ worst differences, model minus netlist, in ps:
      - +1.6 / +0.4
 
 Both modes give the same figures but for ``scan_in`` and ``scan_en`` hold,
--1.5 and -0.7 ps in the shift views. The comparison allows 8 ps either way,
-the hold uncertainty that the block was closed with, which is under 1% of the
-core period, and every port of release 1.4 holds it. Each signal port's
+-3.0 and -1.5 ps in the shift views, and ``core_rst_n`` at FF, -0.6 ps. The
+comparison allows 8 ps either way, the hold uncertainty that the block was
+closed with, which is under 1% of the core period, and every port of release
+1.6 holds it. Each signal port's
 buffer lies within 1.4 um of its pin, so the view's lumped pin capacitance
 stands for the whole port wire. In release 1.2, where some ports reached
 their buffers over about 47 um of wire, ``reg_wdata[23]`` and
@@ -461,7 +461,7 @@ synchronizer.
 Scan
 ----
 
-The block has full scan in 8 chains (``signoff_11``), the 26 spare flops
+The block has full scan in 8 chains (``signoff_12``), the 26 spare flops
 included. In the shift mode
 ``test_mode`` is 1 and both clocks run at 100 MHz and in phase from their own
 ports (the interface note, Modes). ``scan_en`` is 1 while the chains shift and
@@ -491,7 +491,7 @@ clocks of all nine memories are held off, so a shift never writes a memory.
 
 A full load takes 872 shift cycles, 8.72 us at 100 MHz. The flops are scan
 flops with only an inverting output, so the chains invert. The scan paths
-hold 203 buffers and no inverter (132 in release 1.4).
+hold 231 buffers and no inverter (203 in release 1.5).
 
 The chains are stitched at the clock tree stage, from the built trees, and
 their order follows these rules:
@@ -511,11 +511,11 @@ their order follows these rules:
   but that flop.
 - No spare flop ends a chain.
 
-In ``signoff_11`` 5,639 of the 6,185 hops join flops of one leaf and 546
-move between leaves, 285 of them to a clock later at FF by at most 12.9 ps
-(tree-stage estimate). The scan wire, summed from pin to pin, is 20.3 mm
-against 16.0 mm in the placement order. The shift paths hold 112 hold
-buffers, against 101 in release 1.4.
+In ``signoff_12`` 5,633 of the 6,185 hops join flops of one leaf and 552
+move between leaves, 293 of them to a clock later at FF by at most 10.9 ps
+(tree-stage estimate). The scan wire, summed from pin to pin, is 19.4 mm
+against 16.3 mm in the placement order. The shift paths hold 149 hold
+buffers, against 112 in release 1.5.
 
 The chain order is handed off in two files, both made from the stitching
 record and the final database. ``megrim_tag_scan.def`` is a DEF 5.8 file with
@@ -612,21 +612,21 @@ Power
      - Value
      - Source
    * - Power on the workload
-     - 50.16 mW
-     - ``signoff_11``
+     - 50.46 mW
+     - ``signoff_12``
    * - of which in the clock trees
-     - 7.32 mW
-     - ``signoff_11``
+     - 7.44 mW
+     - ``signoff_12``
    * - of which in the SRAMs
      - 24.3 mW
-     - ``signoff_11``
+     - ``signoff_12``
    * - TT leakage after Vt recovery
-     - 1.2059 mW on the workload's activity, 1.2031 mW with none, of which
+     - 1.2293 mW on the workload's activity, 1.2245 mW with none, of which
        1.1601 mW in the SRAMs and 0.0001 mW in the spares
-     - ``make vt-report``, ``signoff_11``
+     - ``make vt-report``, ``signoff_12``
    * - 24 copies on the workload
-     - 1.20 W, about 1.72 A at 0.7 V (2.34 A with 2 mW per SRAM)
-     - derived from ``signoff_11``
+     - 1.21 W, about 1.73 A at 0.7 V (2.35 A with 2 mW per SRAM)
+     - derived from ``signoff_12``
 
 Estimates from typical SRAM views
 ---------------------------------
@@ -636,7 +636,7 @@ following therefore rest on estimates:
 
 - every timing arc of the Liberty views through an SRAM, and the setup and hold
   figures of paths through the SRAMs, which carry 10% derating either way,
-- the 24.3 mW of SRAM power and its share of the 50.16 mW,
+- the 24.3 mW of SRAM power and its share of the 50.46 mW,
 - the IR drop, which took 2 mW per SRAM,
 - the SRAM layout, which is empty in the GDS and given only by the kit's LEF.
 
@@ -660,7 +660,7 @@ Read-back
    * - ``megrim_tag_ss.spef``, ``megrim_tag_ff.spef``
      - OpenSTA, on the netlist
      - read without messages, no driver partly annotated, unannotated
-       drivers only on nets without load (50 in each)
+       drivers only on nets without load (1,034 in each)
    * - the four Liberty views
      - OpenSTA, and the text
      - read without messages, cell ``megrim_tag`` with the netlist's ports and

@@ -399,3 +399,45 @@ signoff run, written by ``signoff run --record``.
      - 0
      - 8,052.1
      - ``release_6.rst``
+   * - handshake_1
+     - c878f29
+     - the bench on the RTL before and after the register port mend
+     - not laid out
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``handshake_1.rst``
+   * - signoff_12
+     - 11b0004
+     - one make signoff from a clean checkout, from synthesis, SIGNOFF PASS
+       and every own check passing; release 1.6
+     - +54.1
+     - 0
+     - +1.1 (FF, shift output hold)
+     - 0
+     - 0
+     - 8,039.7 (7,920.3 function, 119.4 spares)
+     - ``signoff_12.rst``
+   * - repeat_6
+     - c878f29, 11b0004
+     - two more builds of the same flow, equal DEF checksums at every stage;
+       the first also passed make signoff whole
+     - +54.1
+     - 0
+     - +1.1 (FF, shift output hold)
+     - 0
+     - 0
+     - 8,039.7
+     - ``repeat_6.rst``
+   * - release_7
+     - 11b0004
+     - ``signoff run --release`` on the layout of release 1.6
+     - +54.1
+     - 0
+     - +1.1 (FF, shift output hold)
+     - 0
+     - 0
+     - 8,039.7
+     - ``release_7.rst``
